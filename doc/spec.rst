@@ -1,0 +1,330 @@
+Graph sampling unit specification
+=================================
+
+The graph sampling unit (GSU) does in hardware the batch preprocessing of GNN training described in
+"Hardware/Software Co-Programmable Framework for Computational SSDs to Accelerate Deep Learning Service
+on Large-Scale Graphs" (section 2.2, batch preprocessing). It samples the neighbors of each seed from an
+adjacency list in compressed sparse row form, gathers the feature rows of the sampled nodes and reindexes
+them into a self-contained subgraph with 12-bit local IDs. The SSD and FPGA framework of that document
+does not apply.
+
+The chip carries four units, one beside each HBM stack's NoC port. Each unit is built in ASAP7 as one top
+level, ``gsu_top``, that holds eight copies of one hardened partition, ``gsu_slice``. What is seen at the
+ports and registers is given in the interface specification. This document describes how the unit is
+built and derives its main sizes.
+
+Data flow
+---------
+
+A seed enters the dispatcher, which hashes its 32-bit global ID to a home slice and queues it there.
+The home slice inserts it into its remap table. A new level-0 entry joins the slice's node queue. The CSR
+walker takes nodes from that queue, reads their row pointers and column indices from HBM and lands the
+column beats in reserved rows of the slice's landing buffer. A sampling context loads one beat at a time
+into its scan register, scans one neighbor a cycle and keeps a reservoir of up to 16 neighbors in flops.
+After the scan it sends each sampled ID through the request crossbar to the neighbor's home slice. The
+home slice inserts the ID and returns the local ID through the response crossbar, and the source slice
+emits the edge record. A miss also reads the node's feature row into the home slice's landing buffer,
+from which it leaves on the feature stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - level
+     - function
+   * - ``gsu_dispatch``
+     - top
+     - seed intake, home hash, seed queue per slice, batch and phase control
+   * - ``gsu_xbar`` (2)
+     - top
+     - 8x8 buffered crossbar for requests and for responses, crosspoint queues of depth 2 at the
+       destination's port, round-robin output arbiters, credit return
+   * - ``gsu_axi_port`` (2)
+     - top
+     - round-robin read address arbitration over four slices, R register and broadcast to them
+   * - ``gsu_edge_merge``
+     - top
+     - packs records from the eight slices into beats of eight
+   * - ``gsu_feat_merge``
+     - top
+     - two-level merge (north and south slice of a column, then the columns), one row a cycle
+   * - ``gsu_regs``
+     - top
+     - AHB-Lite registers in ``hclk``, configuration copy to ``clk``, status back
+   * - ``gsu_ring``
+     - top
+     - entry, middle and exit register stages of the gradient-reduction ring
+   * - ``gsu_remap``
+     - slice
+     - two-pair hash table in four 128x64 SRAMs, probe pipeline, write buffers and bypass, level
+       lowering, phase-2 table walk, clear
+   * - ``gsu_csr_walker``
+     - slice
+     - node queue, row pointer and column reads issued ahead of the contexts, column rows reserved in
+       node order
+   * - ``gsu_sampler``
+     - slice
+     - sampling contexts with scan register, pipelined draw and reservoir
+   * - ``gsu_landing_buf``
+     - slice
+     - 256 rows of 64 bytes in four 256x128 SRAMs for feature rows and column beats, row tags and free
+       lists, drain of feature rows
+
+SRAMs, clock gates and synchronizers are instantiated through wrappers (``gsu_sram_128x64``,
+``gsu_sram_256x128``, ``gsu_clock_gate``, ``gsu_sync``, ``gsu_reset_sync``).
+
+Remap table
+-----------
+
+Each slice holds 512 slots in four ``fakeram7_128x64``, arranged as two pairs of two ways with 128 sets.
+The local ID ``{slice, pair, set, way}`` therefore maps the 4,096 local IDs of a batch one to one onto
+the 4,096 slots of the unit. An entry holds the 32-bit key, a 2-bit level and a valid bit.
+
+A probe reads one set of one pair, which is two SRAMs and two 32-bit compares. A set without a match or a
+free way sends the insert on to the next probe in the order that the interface specification gives. All
+SRAMs are single port. A write waits in the write buffer of its pair (four entries) and is written in the
+first cycle in which that pair is not probed, so writes to one pair go on while the other is probed, and a
+stream of misses does not stall the probes. Probes search the write buffers and the in-flight stages by
+key and by set, so a repeated ID gets the slot of its first insert and two new IDs never take one way.
+
+Pipeline of one insert:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - P0
+     - select the source (re-probe, then crossbar request, then seed, then phase-2 walk), address the pair,
+       compare the key with the in-flight stages and the write buffers
+   * - P1
+     - SRAM read of both ways, two 32-bit compares, hit flag registered
+   * - P2
+     - hit, allocate, re-probe or drop decided, bypass applied, response, seed record, node and feature
+       requests issued
+
+P1 is the path that the architecture fixes in one cycle. It holds about 240 ps of SRAM clock-to-output
+(218 ps in the typical-only view plus its 10% derate), a 32-bit equality of about five gate levels and a
+two-way OR.
+
+A seed is taken only while the node queue has a place reserved for it, and in the first phase only seeds
+can create level-0 entries. Neighbor inserts therefore never wait on the node queue, which would
+otherwise close a loop through the contexts of two slices.
+
+Round trip of an ID
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - cycle
+     - place
+     - step
+   * - 0
+     - source slice
+     - request in the ``xbar_req_out`` register, home slice and set already hashed
+   * - 1
+     - top
+     - request crosses the spine into the crosspoint queue of its destination port
+   * - 2
+     - home slice
+     - arbiter and mux at the top, captured in the ``xbar_req_in`` register
+   * - 3
+     - home slice
+     - P0
+   * - 4
+     - home slice
+     - P1
+   * - 5
+     - home slice
+     - P2, response in the ``xbar_rsp_out`` register
+   * - 6
+     - top
+     - response into the response crosspoint queue
+   * - 7
+     - source slice
+     - arbiter and mux, ``xbar_rsp_in`` register
+
+The uncontended round trip is 7 cycles against the limit of 9, which leaves two cycles for registers on
+the spine if placed timing asks for them. A re-probe after a full set is a collision in the table and
+counts as contention, as does a wait in a crosspoint queue.
+
+A plain 8x8 crossbar with input FIFOs saturates near 62% of its ports under uniform traffic, which is 4.9
+inserts a cycle for the unit. The crosspoint queues remove head-of-line blocking, so the output ports, and
+not the crossbar, limit the rate.
+
+Walker and landing buffer
+-------------------------
+
+The memory model of the bench answers a read between 100 and 160 cycles after its address. A slice that
+sustains 0.625 inserts a cycle with a fanout of 16 finishes a node about every 26 cycles, and every node
+needs two dependent reads, so the walker keeps up to 16 nodes in flight.
+
+The landing buffer has 256 rows of 64 bytes. Rows 224 to 255 are the column pool, and column beats never
+take more. The walker reserves column rows strictly in the order in which nodes enter the contexts, so a
+node in a context never waits on rows held by a node behind it, and a node of any degree completes as its
+context frees rows. The other 224 rows hold feature rows. A feature read is issued only with a row
+reserved, so ``rready`` never falls, and feature rows leave in any order, one a cycle.
+
+Batch and phase control
+-----------------------
+
+The dispatcher runs the batch through these steps: start (configuration captured, ``ctl_start`` to every
+slice), seeds up to ``tlast``, drain, phase 2 when two hops are set (``ctl_phase2``, table walk, drain),
+close of the edge stream, close of the feature stream, and the table clear (``ctl_clear``). A phase has
+drained when every slice has reported idle, and the top's seed queues and crossbars have been empty, for
+16 consecutive cycles. A slice is idle when it holds no seed, insert, node, read or record and has no
+request outstanding, so once all slices are idle together no work can start again without a new seed.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1.25 ns
+     - everything but the registers; SS, 0.63 V, 100 C
+   * - ``hclk``
+     - 2.5 ns
+     - AHB-Lite registers; asynchronous to ``clk``
+   * - both, mode ``shift``
+     - 10 ns
+     - scan shift with ``scan_en`` and ``test_mode`` at 1
+
+Uncertainty is 40 ps for setup and 10 ps for hold in both modes, with 5% derates on cells and nets and
+10% on the SRAMs, whose views are typical only. Hold is met at FF as well as at SS.
+
+One ``clk`` tree at the top feeds the spine registers and the eight slice clock pins, and is balanced
+against the slices' own insertion delay. Clock gates are instantiated for the reservoirs, the scan
+registers, the crosspoint queues and the feature staging registers, with the test enable tied to
+``scan_en``. All core registers use a synchronous reset, since no ASAP7 scan flop has an asynchronous
+one. Only the reset synchronizers and the first stages of the data synchronizers are non-scan cells.
+
+The register file crosses to ``clk`` by a continuous toggle handshake. The ``hclk`` side copies the
+writable registers into holding registers and toggles a request whenever the previous copy has been
+acknowledged. The ``clk`` side takes the holding registers two synchronizer stages after the request
+changes and toggles the acknowledge. The core uses its copy only after one complete transfer since its
+own reset, which is how a core reset alone gets the configuration back. The status returns the same way.
+
+Scan
+----
+
+Chains are split by clock domain, stay under about 1,500 flops and are stitched by location after the
+first placement. Each slice has eight chains, and the top has fifteen ``clk`` chains and one ``hclk``
+chain. No chain ends on the first stage of a synchronizer. The slice declares its scan ports in its RTL so
+that its abstract and RTL agree.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - size
+   * - four ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 5,618 um2
+   * - four ``fakeram7_128x64`` (16.72 x 21.6 um)
+     - 1,445 um2
+   * - standard cells, 24,000 at about 0.12 um2
+     - about 2,900 um2
+   * - core at 53% utilization
+     - (7,063 + 2,900) / 0.53 = 18,800 um2
+   * - outline at 1.8:1
+     - about 184 x 102 um
+
+The size is recomputed from each synthesis. The long lower edge faces the spine and carries every signal
+pin, on M3 and M5. The four feature SRAMs stand along the far long edge in two mirrored pairs with their
+pin channels facing the logic. The remap SRAMs and the remap logic sit next to the ``xbar_req_in`` pins,
+so the probe's compare is close to both the SRAM outputs and the response register. Signals use M1 to M5.
+The grid uses M1 and M2 followpins and M5 and M6 straps, and the M6 straps are the slice's supply pins.
+
+Top
+~~~
+
+The slices stand in two rows of four. North slices are placed in R0 and south slices in MX, so that every
+slice's pin edge faces the horizontal spine between the rows. Column 0 holds slices 0 and 1, column 1
+slices 2 and 3, column 2 slices 4 and 5 and column 3 slices 6 and 7, so that port 0 lands over columns 0
+and 1 and serves slices 0 to 3. Channels between the slices of a row are 8 um wide and hold no logic.
+
+The spine carries the ring, both read data broadcasts, the crossbars, the merges and the dispatcher. Its
+worst horizontal cross-section holds about 2,700 signals (ring 528, read data 527, feature merge 526,
+crossbars about 620, the rest about 500). With half of M2 and about 70% of M4 and 85% of M6 free for
+these buses, there are about 42 horizontal tracks per micrometre, so the buses need about 64 um, and the
+spine is 96 um high to leave room for its cells. The die is then 4 x 184 + 3 x 8 + 20 = 780 um wide and
+2 x 102 + 96 + 20 = 320 um high.
+
+The ring's entry stage sits at the spine's west end, its middle stage at the center and its exit stage at
+the east end. Top signals use M2 to M7, and M8, M9 and the bump layer carry supply only.
+
+Power grid and IR drop
+----------------------
+
+Bumps sit on a 50 um array fixed to the die origin, with VDD and VSS alternating in both directions.
+Each bump is a bump cell on the Pad layer over interleaved M9 straps and joins only the straps of its own
+net. M8 runs across, and M7 drops to the slices' M6 straps and to M5 straps in the spine. The spine has
+no top-level M6 straps, so M6 stays free for the buses, and the M7 straps leave about 85% of the M7
+tracks to signals.
+
+The hand-off sheet limits static drop to 3% per rail at 1.25 times the peak run's power. Drop scales with
+current, so the limit at the peak run's own power is 3% / 1.25 = 2.4%. The drops of the levels add, so it
+is shared as 1.8% at the top and 0.6% in the slice. For the analysis each ``fakeram_256x128`` is taken at
+2.0 mW and each ``fakeram7_128x64`` at 0.8 mW, accessed every cycle.
+
+Capacity
+--------
+
+With uniform hashing a batch of 2,048 distinct nodes puts about 256 nodes into each slice's 512 slots,
+and the chance that a set and its next probes are all full is small. The reference model of the table
+measures the overflow rate for each probe limit, and the limit of eight probes keeps it under 1% at 2,048
+nodes. Larger batches are accepted, and inserts that find no slot are dropped and reported.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - value
+     - measured by
+   * - sustained inserts, features off, two-hop batch of about 2,000 distinct nodes
+     - at least 5.0 a cycle
+     - bench run ``test=sustained``
+   * - feature rows out over a buffered burst of 256 rows
+     - 1.0 a cycle
+     - bench run ``test=feature_burst``
+   * - uncontended ID round trip
+     - at most 9 cycles (7 planned)
+     - unit benches of the crossbar and the remap
+   * - setup at SS, hold at SS and FF, both modes
+     - no violation with 5% OCV
+     - sign-off timing
+   * - static IR drop at peak power
+     - top 1.8%, slice 0.6%
+     - sign-off at each level, and a flat analysis
+   * - SLVT share
+     - at most 28% of cells
+     - project script
+   * - slice utilization
+     - 53%
+     - project script
+   * - plain channel width
+     - at most 10 um (8 planned)
+     - project script
+   * - cells
+     - slice 24,000, top 17,000 (estimates; 25,000 to 35,000 expected at the top)
+     - first synthesis
