@@ -1,0 +1,342 @@
+module gsu_csr_walker (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [39:0]  cfg_rowptr_base,
+  input  wire [39:0]  cfg_colidx_base,
+
+  input  wire         node_valid,
+  output wire         node_ready,
+  input  wire [31:0]  node_key,
+  input  wire [8:0]   node_lid,
+  input  wire         node_hop,
+
+  input  wire         ptr_beat_valid,
+  input  wire [7:0]   ptr_beat_tag,
+  input  wire         ptr_beat_last,
+  input  wire         ptr_beat_error,
+  input  wire [511:0] beat_data,
+  output wire         ptr_unexpected,
+
+  input  wire         col_beat_valid,
+  input  wire [4:0]   col_beat_row,
+  input  wire         col_beat_error,
+  output wire [31:0]  col_awaiting,
+  output wire [31:0]  col_landed,
+  output wire [31:0]  col_error,
+  output wire [31:0]  col_lap,
+  input  wire         col_free_valid,
+  input  wire [4:0]   col_free_row,
+
+  output reg          ptr_ar_valid,
+  input  wire         ptr_ar_ready,
+  output reg  [39:0]  ptr_ar_addr,
+  output reg  [7:0]   ptr_ar_tag,
+  output reg          ptr_ar_len,
+
+  output reg          col_ar_valid,
+  input  wire         col_ar_ready,
+  output reg  [39:0]  col_ar_addr,
+  output reg  [7:0]   col_ar_tag,
+
+  output wire         task_valid,
+  input  wire         task_ready,
+  output wire [31:0]  task_key,
+  output wire [8:0]   task_lid,
+  output wire         task_hop,
+  output wire [23:0]  task_degree,
+  output wire [3:0]   task_offset,
+  output wire [5:0]   task_row,
+
+  output wire         idle
+);
+
+  localparam ROW_FREE = 2'd0;
+  localparam ROW_RESERVED = 2'd1;
+  localparam ROW_LANDED = 2'd2;
+
+  // node ring: queue and walker entries in one
+  reg [31:0] entry_key [0:15];
+  reg [8:0]  entry_lid [0:15];
+  reg [15:0] entry_hop;
+  reg [2:0]  entry_word [0:15];
+  reg [15:0] entry_error;
+  reg [15:0] entry_await;
+  reg [15:0] entry_done;
+  reg [39:0] entry_addr [0:15];
+  reg [23:0] entry_degree [0:15];
+  reg [5:0]  entry_row [0:15];
+
+  reg [4:0] tail;
+  reg [4:0] issue_ptr;
+  reg [4:0] column_ptr;
+  reg [4:0] head;
+
+  wire [4:0] ring_count;
+  wire       push;
+  wire       ptr_issue;
+  wire       ptr_ar_free;
+  wire [36:0] ptr_sum;
+
+  assign ring_count = tail - head;
+  assign node_ready = (ring_count != 5'd16);
+  assign push = node_valid && node_ready;
+  assign ptr_ar_free = !ptr_ar_valid || ptr_ar_ready;
+  assign ptr_issue = (issue_ptr != tail) && ptr_ar_free;
+  assign ptr_sum = cfg_rowptr_base[39:3] + {5'd0, entry_key[issue_ptr[3:0]]};
+
+  // pointer capture, stage 1
+  wire [3:0]  beat_entry;
+  wire        beat_known;
+  wire        beat_two;
+  wire [2:0]  beat_word;
+  wire [2:0]  beat_word_next;
+  reg  [39:0] beat_p0;
+  reg  [39:0] beat_p1;
+  integer     k;
+
+  assign beat_entry = ptr_beat_tag[3:0];
+  assign beat_known = ptr_beat_valid && (ptr_beat_tag[7:4] == 4'd0) && entry_await[beat_entry];
+  assign beat_word = entry_word[beat_entry];
+  assign beat_word_next = beat_word + 3'd1;
+  assign beat_two = (beat_word == 3'd7);
+  assign ptr_unexpected = ptr_beat_valid && !beat_known;
+
+  always @(*) begin
+    beat_p0 = 40'd0;
+    beat_p1 = 40'd0;
+    for (k = 0; k < 8; k = k + 1) begin
+      if (beat_word == k[2:0]) begin
+        beat_p0 = beat_data[64*k +: 40];
+      end
+      if (beat_word_next == k[2:0]) begin
+        beat_p1 = beat_data[64*k +: 40];
+      end
+    end
+  end
+
+  reg        cap_valid;
+  reg [3:0]  cap_entry;
+  reg        cap_first;
+  reg        cap_two;
+  reg        cap_error;
+  reg [39:0] cap_p0;
+  reg [39:0] cap_p1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cap_valid <= 1'b0;
+      cap_entry <= 4'd0;
+      cap_first <= 1'b0;
+      cap_two <= 1'b0;
+      cap_error <= 1'b0;
+      cap_p0 <= 40'd0;
+      cap_p1 <= 40'd0;
+    end else begin
+      cap_valid <= beat_known;
+      if (beat_known) begin
+        cap_entry <= beat_entry;
+        cap_first <= beat_two && !ptr_beat_last;
+        cap_two <= beat_two;
+        cap_error <= ptr_beat_error;
+        cap_p0 <= beat_p0;
+        cap_p1 <= beat_p1;
+      end
+    end
+  end
+
+  // pointer capture, stage 2: degree and column address
+  wire [39:0] start_ptr;
+  wire        start_error;
+  wire [40:0] degree_diff;
+  wire [23:0] degree_value;
+  wire [39:0] column_addr;
+  wire        cap_final;
+
+  assign cap_final = cap_valid && !cap_first;
+  assign start_ptr = cap_two ? entry_addr[cap_entry] : cap_p0;
+  assign start_error = cap_error || (cap_two && entry_error[cap_entry]);
+  assign degree_diff = {1'b0, cap_p1} - {1'b0, start_ptr};
+  // a falling pointer pair is taken as an empty list
+  assign degree_value = (start_error || degree_diff[40]) ? 24'd0 :
+                        ((|degree_diff[39:24]) ? 24'hffffff : degree_diff[23:0]);
+  assign column_addr = cfg_colidx_base + {start_ptr[37:0], 2'b00};
+
+  // column issue, one node at a time in ring order
+  reg        col_active;
+  reg [33:0] col_block;
+  reg [20:0] col_left;
+  reg [5:0]  col_tail;
+  reg [1:0]  row_state [0:31];
+  reg [31:0] row_error;
+  reg [31:0] row_lap;
+
+  wire [3:0]  column_slot;
+  wire        column_start;
+  wire [24:0] column_words;
+  wire [20:0] column_beats;
+  wire        col_ar_free;
+  wire        col_issue;
+
+  assign column_slot = column_ptr[3:0];
+  assign column_start = !col_active && (column_ptr != tail) && entry_done[column_slot];
+  assign column_words = {21'd0, entry_addr[column_slot][5:2]} + {1'b0, entry_degree[column_slot]} + 25'd15;
+  assign column_beats = (entry_degree[column_slot] == 24'd0) ? 21'd0 : column_words[24:4];
+  assign col_ar_free = !col_ar_valid || col_ar_ready;
+  assign col_issue = col_active && (row_state[col_tail[4:0]] == ROW_FREE) && col_ar_free;
+
+  // hand-off in ring order, empty nodes retire at once
+  wire [3:0] head_slot;
+  wire       head_ready;
+  wire       head_empty;
+  wire       retire;
+
+  assign head_slot = head[3:0];
+  assign head_ready = (head != column_ptr);
+  assign head_empty = (entry_degree[head_slot] == 24'd0);
+  assign task_valid = head_ready && !head_empty;
+  assign retire = head_ready && (head_empty || task_ready);
+  assign task_key = entry_key[head_slot];
+  assign task_lid = entry_lid[head_slot];
+  assign task_hop = entry_hop[head_slot];
+  assign task_degree = entry_degree[head_slot];
+  assign task_offset = entry_addr[head_slot][5:2];
+  assign task_row = entry_row[head_slot];
+
+  // ring registers
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 5'd0;
+      issue_ptr <= 5'd0;
+      column_ptr <= 5'd0;
+      head <= 5'd0;
+      entry_hop <= 16'd0;
+      entry_error <= 16'd0;
+      entry_await <= 16'd0;
+      entry_done <= 16'd0;
+      for (k = 0; k < 16; k = k + 1) begin
+        entry_key[k] <= 32'd0;
+        entry_lid[k] <= 9'd0;
+        entry_word[k] <= 3'd0;
+        entry_addr[k] <= 40'd0;
+        entry_degree[k] <= 24'd0;
+        entry_row[k] <= 6'd0;
+      end
+    end else begin
+      if (push) begin
+        entry_key[tail[3:0]] <= node_key;
+        entry_lid[tail[3:0]] <= node_lid;
+        entry_hop[tail[3:0]] <= node_hop;
+        entry_error[tail[3:0]] <= 1'b0;
+        entry_done[tail[3:0]] <= 1'b0;
+        tail <= tail + 5'd1;
+      end
+
+      if (ptr_issue) begin
+        entry_word[issue_ptr[3:0]] <= ptr_sum[2:0];
+        entry_await[issue_ptr[3:0]] <= 1'b1;
+        issue_ptr <= issue_ptr + 5'd1;
+      end
+
+      if (cap_valid && cap_first) begin
+        entry_addr[cap_entry] <= cap_p0;
+        entry_error[cap_entry] <= cap_error;
+      end
+      if (cap_final) begin
+        entry_addr[cap_entry] <= column_addr;
+        entry_degree[cap_entry] <= degree_value;
+        entry_done[cap_entry] <= 1'b1;
+        entry_await[cap_entry] <= 1'b0;
+      end
+
+      if (column_start) begin
+        entry_row[column_slot] <= col_tail;
+        column_ptr <= column_ptr + 5'd1;
+      end
+
+      if (retire) begin
+        head <= head + 5'd1;
+      end
+    end
+  end
+
+  // pointer read request
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ptr_ar_valid <= 1'b0;
+      ptr_ar_addr <= 40'd0;
+      ptr_ar_tag <= 8'd0;
+      ptr_ar_len <= 1'b0;
+    end else if (ptr_ar_free) begin
+      ptr_ar_valid <= ptr_issue;
+      if (ptr_issue) begin
+        ptr_ar_addr <= {ptr_sum[36:3], 6'd0};
+        ptr_ar_tag <= {4'd0, issue_ptr[3:0]};
+        ptr_ar_len <= (ptr_sum[2:0] == 3'd7);
+      end
+    end
+  end
+
+  // column beat requests and landing rows
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      col_active <= 1'b0;
+      col_block <= 34'd0;
+      col_left <= 21'd0;
+      col_tail <= 6'd0;
+      col_ar_valid <= 1'b0;
+      col_ar_addr <= 40'd0;
+      col_ar_tag <= 8'd0;
+      row_error <= 32'd0;
+      row_lap <= 32'd0;
+      for (k = 0; k < 32; k = k + 1) begin
+        row_state[k] <= ROW_FREE;
+      end
+    end else begin
+      if (column_start) begin
+        col_active <= (column_beats != 21'd0);
+        col_block <= entry_addr[column_slot][39:6];
+        col_left <= column_beats;
+      end else if (col_issue) begin
+        col_block <= col_block + 34'd1;
+        col_left <= col_left - 21'd1;
+        if (col_left == 21'd1) begin
+          col_active <= 1'b0;
+        end
+      end
+
+      if (col_ar_free) begin
+        col_ar_valid <= col_issue;
+        if (col_issue) begin
+          col_ar_addr <= {col_block, 6'd0};
+          col_ar_tag <= {3'b111, col_tail[4:0]};
+        end
+      end
+
+      if (col_issue) begin
+        row_state[col_tail[4:0]] <= ROW_RESERVED;
+        row_lap[col_tail[4:0]] <= col_tail[5];
+        col_tail <= col_tail + 6'd1;
+      end
+      if (col_beat_valid && (row_state[col_beat_row] == ROW_RESERVED)) begin
+        row_state[col_beat_row] <= ROW_LANDED;
+        row_error[col_beat_row] <= col_beat_error;
+      end
+      if (col_free_valid) begin
+        row_state[col_free_row] <= ROW_FREE;
+      end
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_row
+      assign col_awaiting[g] = (row_state[g] == ROW_RESERVED);
+      assign col_landed[g] = (row_state[g] == ROW_LANDED);
+    end
+  endgenerate
+  assign col_error = row_error;
+  assign col_lap = row_lap;
+
+  assign idle = (tail == head) && !col_active && !ptr_ar_valid && !col_ar_valid && !cap_valid;
+
+endmodule
