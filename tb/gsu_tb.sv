@@ -1,0 +1,1253 @@
+module gsu_tb;
+  import gsu_tb_pkg::*;
+
+  localparam bit [11:0] A_CTRL = 12'h000;
+  localparam bit [11:0] A_FANOUT = 12'h004;
+  localparam bit [11:0] A_ROWPTR_LO = 12'h008;
+  localparam bit [11:0] A_ROWPTR_HI = 12'h00C;
+  localparam bit [11:0] A_COLIDX_LO = 12'h010;
+  localparam bit [11:0] A_COLIDX_HI = 12'h014;
+  localparam bit [11:0] A_FEAT_LO = 12'h018;
+  localparam bit [11:0] A_FEAT_HI = 12'h01C;
+  localparam bit [11:0] A_BATCH_SEED = 12'h020;
+  localparam bit [11:0] A_STATUS = 12'h024;
+  localparam bit [11:0] A_LAST_ERRORS = 12'h028;
+  localparam bit [11:0] A_LAST_OVERFLOW = 12'h02C;
+  localparam bit [11:0] A_ID = 12'h03C;
+
+  // written with junk in the low bits that the unit must ignore
+  localparam bit [31:0] ROWPTR_LO_WORD = ROWPTR_BASE[31:0] | 32'h5;
+  localparam bit [31:0] COLIDX_LO_WORD = COLIDX_BASE[31:0] | 32'h3;
+  localparam bit [31:0] FEAT_LO_WORD = FEAT_BASE[31:0] | 32'h2A;
+
+  real period_ns;
+  string test;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n;
+  logic hresetn;
+  logic scan_en;
+  logic test_mode;
+  logic [79:0] scan_in;
+  wire [79:0] scan_out;
+
+  wire m0_axi_arvalid;
+  wire m0_axi_arready;
+  wire [39:0] m0_axi_araddr;
+  wire [11:0] m0_axi_arid;
+  wire [7:0] m0_axi_arlen;
+  wire [2:0] m0_axi_arsize;
+  wire [1:0] m0_axi_arburst;
+  wire m0_axi_rvalid;
+  wire m0_axi_rready;
+  wire [511:0] m0_axi_rdata;
+  wire [11:0] m0_axi_rid;
+  wire [1:0] m0_axi_rresp;
+  wire m0_axi_rlast;
+
+  wire m1_axi_arvalid;
+  wire m1_axi_arready;
+  wire [39:0] m1_axi_araddr;
+  wire [11:0] m1_axi_arid;
+  wire [7:0] m1_axi_arlen;
+  wire [2:0] m1_axi_arsize;
+  wire [1:0] m1_axi_arburst;
+  wire m1_axi_rvalid;
+  wire m1_axi_rready;
+  wire [511:0] m1_axi_rdata;
+  wire [11:0] m1_axi_rid;
+  wire [1:0] m1_axi_rresp;
+  wire m1_axi_rlast;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+
+  logic s_seed_tvalid;
+  wire s_seed_tready;
+  logic [31:0] s_seed_tdata;
+  logic s_seed_tlast;
+  wire m_edge_tvalid;
+  logic m_edge_tready;
+  wire [255:0] m_edge_tdata;
+  wire m_edge_tlast;
+  wire m_feat_tvalid;
+  logic m_feat_tready;
+  wire [511:0] m_feat_tdata;
+  wire [12:0] m_feat_tuser;
+  wire m_feat_tlast;
+
+  logic [527:0] ring_in;
+  wire [527:0] ring_out;
+
+  gsu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .m0_axi_arvalid(m0_axi_arvalid),
+    .m0_axi_arready(m0_axi_arready),
+    .m0_axi_araddr(m0_axi_araddr),
+    .m0_axi_arid(m0_axi_arid),
+    .m0_axi_arlen(m0_axi_arlen),
+    .m0_axi_arsize(m0_axi_arsize),
+    .m0_axi_arburst(m0_axi_arburst),
+    .m0_axi_rvalid(m0_axi_rvalid),
+    .m0_axi_rready(m0_axi_rready),
+    .m0_axi_rdata(m0_axi_rdata),
+    .m0_axi_rid(m0_axi_rid),
+    .m0_axi_rresp(m0_axi_rresp),
+    .m0_axi_rlast(m0_axi_rlast),
+    .m1_axi_arvalid(m1_axi_arvalid),
+    .m1_axi_arready(m1_axi_arready),
+    .m1_axi_araddr(m1_axi_araddr),
+    .m1_axi_arid(m1_axi_arid),
+    .m1_axi_arlen(m1_axi_arlen),
+    .m1_axi_arsize(m1_axi_arsize),
+    .m1_axi_arburst(m1_axi_arburst),
+    .m1_axi_rvalid(m1_axi_rvalid),
+    .m1_axi_rready(m1_axi_rready),
+    .m1_axi_rdata(m1_axi_rdata),
+    .m1_axi_rid(m1_axi_rid),
+    .m1_axi_rresp(m1_axi_rresp),
+    .m1_axi_rlast(m1_axi_rlast),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .s_seed_tvalid(s_seed_tvalid),
+    .s_seed_tready(s_seed_tready),
+    .s_seed_tdata(s_seed_tdata),
+    .s_seed_tlast(s_seed_tlast),
+    .m_edge_tvalid(m_edge_tvalid),
+    .m_edge_tready(m_edge_tready),
+    .m_edge_tdata(m_edge_tdata),
+    .m_edge_tlast(m_edge_tlast),
+    .m_feat_tvalid(m_feat_tvalid),
+    .m_feat_tready(m_feat_tready),
+    .m_feat_tdata(m_feat_tdata),
+    .m_feat_tuser(m_feat_tuser),
+    .m_feat_tlast(m_feat_tlast),
+    .ring_in(ring_in),
+    .ring_out(ring_out)
+  );
+
+  gsu_tb_mem u_mem0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .port(1'b0),
+    .arvalid(m0_axi_arvalid),
+    .arready(m0_axi_arready),
+    .araddr(m0_axi_araddr),
+    .arid(m0_axi_arid),
+    .arlen(m0_axi_arlen),
+    .arsize(m0_axi_arsize),
+    .arburst(m0_axi_arburst),
+    .rvalid(m0_axi_rvalid),
+    .rready(m0_axi_rready),
+    .rdata(m0_axi_rdata),
+    .rid(m0_axi_rid),
+    .rresp(m0_axi_rresp),
+    .rlast(m0_axi_rlast)
+  );
+
+  gsu_tb_mem u_mem1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .port(1'b1),
+    .arvalid(m1_axi_arvalid),
+    .arready(m1_axi_arready),
+    .araddr(m1_axi_araddr),
+    .arid(m1_axi_arid),
+    .arlen(m1_axi_arlen),
+    .arsize(m1_axi_arsize),
+    .arburst(m1_axi_arburst),
+    .rvalid(m1_axi_rvalid),
+    .rready(m1_axi_rready),
+    .rdata(m1_axi_rdata),
+    .rid(m1_axi_rid),
+    .rresp(m1_axi_rresp),
+    .rlast(m1_axi_rlast)
+  );
+
+  // clocks
+  /* verilator lint_off ZERODLY */
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+  /* verilator lint_on ZERODLY */
+
+  // bench state
+  longint cycle;
+  gsu_rng rng = new(64'd1);
+  gsu_rng sink_rng = new(64'd2);
+  gsu_batch sb;
+  gsu_batch eb;
+  gsu_batch fb;
+  gsu_batch batches[$];
+  int batches_done_exp;
+  gsu_cfg cur_cfg;
+  gsu_graph graph;
+
+  u32 seed_q[$];
+  bit seed_last_q[$];
+  int seed_delay_q[$];
+  bit seed_fire;
+  bit seed_forbid;
+  longint rst_rise_cycle;
+  longint first_seed_after_reset;
+
+  int edge_ready_pct;
+  int feat_ready_pct;
+  bit feat_hold;
+  bit feat_wait_edge;
+  bit edge_stall;
+  bit [255:0] edge_held;
+  bit edge_last_held;
+  bit feat_stall;
+  bit [511:0] feat_held;
+  bit [12:0] feat_user_held;
+  bit feat_last_held;
+
+  bit measure_burst;
+  int burst_rows;
+  longint burst_first;
+  longint burst_last;
+  longint last_activity;
+
+  bit ring_peak;
+  bit [527:0] ring_hist[$];
+  int ring_errors;
+  bit xcheck_on;
+  int rst_low_cycles;
+  int rst_high_cycles;
+  bit rst_assert_req;
+  bit rst_release_req;
+
+  initial begin
+    cycle = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    rst_n = 0;
+    hresetn = 0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    ahb_hready = 1;
+    s_seed_tvalid = 0;
+    s_seed_tdata = '0;
+    s_seed_tlast = 0;
+    m_edge_tready = 0;
+    m_feat_tready = 0;
+    ring_in = '0;
+    edge_ready_pct = 100;
+    feat_ready_pct = 100;
+    feat_hold = 0;
+    feat_wait_edge = 0;
+    edge_stall = 0;
+    feat_stall = 0;
+    seed_fire = 0;
+    seed_forbid = 0;
+    measure_burst = 0;
+    burst_rows = 0;
+    ring_peak = 0;
+    ring_errors = 0;
+    xcheck_on = 0;
+    rst_low_cycles = 0;
+    rst_high_cycles = 0;
+    rst_assert_req = 0;
+    rst_release_req = 0;
+    first_seed_after_reset = -1;
+    rst_rise_cycle = -1;
+    last_activity = 0;
+    arready_low_pct = 0;
+    slverr_pct = 0;
+    inject_valid[0] = 0;
+    inject_valid[1] = 0;
+  end
+
+  // everything the bench drives changes at the falling edge of clk
+  always @(negedge clk) begin
+    cycle++;
+    if (rst_assert_req) begin
+      rst_n = 0;
+      rst_assert_req = 0;
+    end
+    if (rst_release_req) begin
+      rst_n = 1;
+      rst_release_req = 0;
+      rst_rise_cycle = cycle;
+    end
+
+    // ring delay of exactly three cycles, in and out of reset
+    if (ring_hist.size() >= 3) begin
+      if (ring_out !== ring_hist[2]) begin
+        if (ring_errors < 5)
+          fail($sformatf("ring_out differs from ring_in of three cycles earlier (cycle %0d)", cycle));
+        ring_errors++;
+      end
+    end
+    if (ring_peak)
+      ring_in = ring_in ^ (cycle[0] ? {132{4'b0101}} : {132{4'b0011}});
+    else begin
+      int bit_index;
+      bit_index = sink_rng.below(528);
+      ring_in[bit_index] = ~ring_in[bit_index];
+    end
+    ring_hist.push_front(ring_in);
+    if (ring_hist.size() > 3)
+      void'(ring_hist.pop_back());
+
+    if (xcheck_on) begin
+      xcheck(0, "scan_out", $isunknown(scan_out));
+      xcheck(1, "m0_axi_arvalid", $isunknown(m0_axi_arvalid));
+      xcheck(2, "m0_axi_araddr", $isunknown(m0_axi_araddr));
+      xcheck(3, "m0_axi_arid", $isunknown(m0_axi_arid));
+      xcheck(4, "m0_axi_arlen", $isunknown(m0_axi_arlen));
+      xcheck(5, "m0_axi_arsize/arburst", $isunknown({m0_axi_arsize, m0_axi_arburst}));
+      xcheck(6, "m0_axi_rready", $isunknown(m0_axi_rready));
+      xcheck(7, "m1_axi_arvalid", $isunknown(m1_axi_arvalid));
+      xcheck(8, "m1_axi_araddr", $isunknown(m1_axi_araddr));
+      xcheck(9, "m1_axi_arid", $isunknown(m1_axi_arid));
+      xcheck(10, "m1_axi_arlen", $isunknown(m1_axi_arlen));
+      xcheck(11, "m1_axi_arsize/arburst", $isunknown({m1_axi_arsize, m1_axi_arburst}));
+      xcheck(12, "m1_axi_rready", $isunknown(m1_axi_rready));
+      xcheck(13, "s_seed_tready", $isunknown(s_seed_tready));
+      xcheck(14, "m_edge_tvalid", $isunknown(m_edge_tvalid));
+      xcheck(15, "m_edge_tdata", $isunknown(m_edge_tdata));
+      xcheck(16, "m_edge_tlast", $isunknown(m_edge_tlast));
+      xcheck(17, "m_feat_tvalid", $isunknown(m_feat_tvalid));
+      xcheck(18, "m_feat_tdata", $isunknown(m_feat_tdata));
+      xcheck(19, "m_feat_tuser", $isunknown(m_feat_tuser));
+      xcheck(20, "m_feat_tlast", $isunknown(m_feat_tlast));
+    end
+
+    if (!rst_n) begin
+      rst_high_cycles = 0;
+      // the reset reaches the port registers through a synchronizer and a fan-out stage
+      if (rst_low_cycles >= 2 && xcheck_on) begin
+        if (s_seed_tready !== 1'b0 || m_edge_tvalid !== 1'b0 || m_feat_tvalid !== 1'b0 || m0_axi_arvalid !== 1'b0 || m1_axi_arvalid !== 1'b0)
+          fail($sformatf("port active in cycle %0d of core reset: s_seed_tready %b m_edge_tvalid %b m_feat_tvalid %b arvalid %b%b",
+                         rst_low_cycles, s_seed_tready, m_edge_tvalid, m_feat_tvalid, m0_axi_arvalid, m1_axi_arvalid));
+      end
+      rst_low_cycles++;
+      s_seed_tvalid = 0;
+      s_seed_tlast = 0;
+      seed_fire = 0;
+      edge_stall = 0;
+      feat_stall = 0;
+      m_edge_tready = 0;
+      m_feat_tready = 0;
+    end else begin
+      rst_low_cycles = 0;
+      rst_high_cycles++;
+      if (rst_high_cycles > 6 && xcheck_on && (m0_axi_rready !== 1'b1 || m1_axi_rready !== 1'b1))
+        fail($sformatf("rready low out of reset (cycle %0d)", cycle));
+
+      // seeds
+      if (seed_fire) begin
+        s_seed_tvalid = 0;
+        s_seed_tlast = 0;
+      end
+      seed_fire = 0;
+      if (!s_seed_tvalid && seed_q.size() > 0) begin
+        if (seed_delay_q[0] > 0)
+          seed_delay_q[0]--;
+        else begin
+          s_seed_tvalid = 1;
+          s_seed_tdata = seed_q[0];
+          s_seed_tlast = seed_last_q[0];
+        end
+      end
+      if (s_seed_tvalid && s_seed_tready) begin
+        seed_fire = 1;
+        if (first_seed_after_reset < 0)
+          first_seed_after_reset = cycle;
+        if (seed_forbid)
+          fail($sformatf("seed %08h accepted although the unit is not enabled", s_seed_tdata));
+        if (sb == null)
+          fail($sformatf("seed %08h accepted outside a batch", s_seed_tdata));
+        else begin
+          if (sb.first_cycle < 0)
+            sb.first_cycle = cycle;
+          sb.seeds.push_back(s_seed_tdata);
+          if (s_seed_tlast)
+            sb = null;
+        end
+        void'(seed_q.pop_front());
+        void'(seed_last_q.pop_front());
+        void'(seed_delay_q.pop_front());
+      end
+
+      // edge stream
+      if (edge_stall && (m_edge_tvalid !== 1'b1 || m_edge_tdata !== edge_held || m_edge_tlast !== edge_last_held))
+        fail($sformatf("m_edge changed while stalled (cycle %0d)", cycle));
+      m_edge_tready = sink_rng.chance(edge_ready_pct);
+      if (m_edge_tvalid && m_edge_tready)
+        take_edge_beat();
+      edge_stall = m_edge_tvalid && !m_edge_tready;
+      edge_held = m_edge_tdata;
+      edge_last_held = m_edge_tlast;
+
+      // feature stream
+      if (feat_stall && (m_feat_tvalid !== 1'b1 || m_feat_tdata !== feat_held || m_feat_tuser !== feat_user_held || m_feat_tlast !== feat_last_held))
+        fail($sformatf("m_feat changed while stalled (cycle %0d)", cycle));
+      m_feat_tready = sink_rng.chance(feat_ready_pct);
+      if (feat_hold)
+        m_feat_tready = 0;
+      if (feat_wait_edge && fb != null) begin
+        if (!fb.edge_done)
+          m_feat_tready = 0;
+      end
+      if (m_feat_tvalid && m_feat_tready)
+        take_feat_beat();
+      feat_stall = m_feat_tvalid && !m_feat_tready;
+      feat_held = m_feat_tdata;
+      feat_user_held = m_feat_tuser;
+      feat_last_held = m_feat_tlast;
+    end
+  end
+
+  // one message per output, with the cycles it was seen
+  int x_seen[32];
+  longint x_first[32];
+  longint x_last[32];
+  string x_name[32];
+
+  function automatic void xcheck(int k, string name, bit unknown);
+    if (!unknown)
+      return;
+    if (x_seen[k] == 0) begin
+      x_first[k] = cycle;
+      x_name[k] = name;
+      fail($sformatf("X on %s at cycle %0d", name, cycle));
+    end
+    x_seen[k]++;
+    x_last[k] = cycle;
+  endfunction
+
+  function automatic void take_edge_beat();
+    int nrec;
+    bit hop1;
+    nrec = 0;
+    hop1 = 0;
+    last_activity = cycle;
+    for (int k = 0; k < 8; k++) begin
+      u32 r;
+      r = m_edge_tdata[32*k +: 32];
+      if (r[31]) begin
+        nrec++;
+        if (eb != null)
+          eb.erec.push_back(r);
+        if (!r[30] && r[24])
+          hop1 = 1;
+      end else if (r != 0)
+        fail($sformatf("empty edge slot %0d holds %08h (cycle %0d)", k, r, cycle));
+    end
+    if (eb == null) begin
+      fail($sformatf("edge beat with %0d records and tlast %0d outside a batch (cycle %0d)", nrec, m_edge_tlast, cycle));
+      return;
+    end
+    if (nrec > 0) begin
+      eb.rec_cycle.push_back(cycle);
+      eb.rec_count.push_back(nrec);
+    end
+    if (hop1) begin
+      if (eb.first_hop1 < 0)
+        eb.first_hop1 = cycle;
+      eb.last_hop1 = cycle;
+    end
+    if (m_edge_tlast) begin
+      eb.edge_done = 1;
+      eb.edge_end_cycle = cycle;
+      eb = null;
+    end
+  endfunction
+
+  function automatic void take_feat_beat();
+    last_activity = cycle;
+    if (m_feat_tuser[12]) begin
+      if (!m_feat_tlast || m_feat_tdata != 0 || m_feat_tuser[11:0] != 0)
+        fail($sformatf("end marker with tlast %0d, tuser %04h, nonzero data %0d (cycle %0d)", m_feat_tlast, m_feat_tuser, m_feat_tdata != 0, cycle));
+      if (fb == null)
+        fail($sformatf("feature end marker outside a batch (cycle %0d)", cycle));
+      else begin
+        fb.feat_done = 1;
+        fb.feat_end_cycle = cycle;
+        fb = null;
+      end
+      return;
+    end
+    if (m_feat_tlast)
+      fail($sformatf("tlast on a feature row (cycle %0d)", cycle));
+    if (fb == null) begin
+      fail($sformatf("feature row for local ID %03h outside a batch (cycle %0d)", m_feat_tuser[11:0], cycle));
+      return;
+    end
+    fb.flid.push_back(m_feat_tuser[11:0]);
+    fb.fdata.push_back(m_feat_tdata);
+    if (measure_burst) begin
+      if (burst_rows == 0)
+        burst_first = cycle;
+      burst_last = cycle;
+      burst_rows++;
+    end
+  endfunction
+
+  // AHB checks
+  bit ahb_check_on;
+  initial ahb_check_on = 0;
+  always @(negedge hclk) begin
+    if (ahb_check_on) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
+      if (hresetn && $isunknown(ahb_hrdata))
+        fail("X on HRDATA");
+    end
+  end
+
+  // AHB-Lite master, zero wait states
+  task automatic ahb_write(input bit [11:0] addr, input bit [31:0] data, input bit [2:0] size = 3'd2);
+    @(negedge hclk);
+    ahb_hsel = 1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_hsize = size;
+    @(negedge hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = data;
+  endtask
+
+  task automatic ahb_read(input bit [11:0] addr, output bit [31:0] data);
+    @(negedge hclk);
+    ahb_hsel = 1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    data = ahb_hrdata;
+  endtask
+
+  task automatic ahb_expect(input bit [11:0] addr, input bit [31:0] exp, input bit [31:0] mask, input string what);
+    bit [31:0] d;
+    ahb_read(addr, d);
+    if ((d & mask) != (exp & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, d, exp & mask));
+  endtask
+
+  task automatic hclk_wait(input int n);
+    repeat (n) @(negedge hclk);
+  endtask
+
+  // the sequence steps on the rising edge, the drivers and monitors on the falling edge
+  task automatic clk_wait(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    clk_wait(20);
+    for (int k = 0; k < 32; k++)
+      if (x_seen[k] > 0)
+        $display("X on %s in %0d cycles, from cycle %0d to %0d", x_name[k], x_seen[k], x_first[k], x_last[k]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test, errors, first_error);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  task automatic die(input string msg);
+    fail(msg);
+    $display("state: cycle %0d, outstanding reads %0d/%0d, seeds queued %0d, s_seed_tready %b, edge batch %0d, feature batch %0d",
+             cycle, mem_outstanding[0], mem_outstanding[1], seed_q.size(), s_seed_tready, eb != null, fb != null);
+    finish_run();
+  endtask
+
+  // registers
+  task automatic program_bases();
+    ahb_write(A_ROWPTR_LO, ROWPTR_LO_WORD);
+    ahb_write(A_ROWPTR_HI, {24'b0, ROWPTR_BASE[39:32]});
+    ahb_write(A_COLIDX_LO, COLIDX_LO_WORD);
+    ahb_write(A_COLIDX_HI, {24'b0, COLIDX_BASE[39:32]});
+    ahb_write(A_FEAT_LO, FEAT_LO_WORD);
+    ahb_write(A_FEAT_HI, {24'b0, FEAT_BASE[39:32]});
+  endtask
+
+  task automatic check_bases(input string what);
+    ahb_expect(A_ROWPTR_LO, ROWPTR_LO_WORD, 32'hFFFF_FFFF, what);
+    ahb_expect(A_ROWPTR_HI, {24'b0, ROWPTR_BASE[39:32]}, 32'h0000_00FF, what);
+    ahb_expect(A_COLIDX_LO, COLIDX_LO_WORD, 32'hFFFF_FFFF, what);
+    ahb_expect(A_COLIDX_HI, {24'b0, COLIDX_BASE[39:32]}, 32'h0000_00FF, what);
+    ahb_expect(A_FEAT_LO, FEAT_LO_WORD, 32'hFFFF_FFFF, what);
+    ahb_expect(A_FEAT_HI, {24'b0, FEAT_BASE[39:32]}, 32'h0000_00FF, what);
+  endtask
+
+  function automatic bit [31:0] ctrl_word(gsu_cfg c, bit enable);
+    return {29'b0, c.two_hop, c.feat_en, enable};
+  endfunction
+
+  function automatic bit [31:0] fanout_word(gsu_cfg c);
+    return {19'b0, 5'(c.fanout1), 3'b0, 5'(c.fanout0)};
+  endfunction
+
+  // the copy to the core lags the writes by a few cycles of each clock
+  task automatic set_config(gsu_cfg c, input bit settle = 1);
+    ahb_write(A_FANOUT, fanout_word(c));
+    ahb_write(A_BATCH_SEED, c.bseed);
+    ahb_write(A_CTRL, ctrl_word(c, 1));
+    cur_cfg = c.copy();
+    if (settle)
+      hclk_wait(40);
+  endtask
+
+  task automatic check_config(gsu_cfg c, input string what);
+    ahb_expect(A_CTRL, ctrl_word(c, 1), 32'h7, what);
+    ahb_expect(A_FANOUT, fanout_word(c), 32'h1F1F, what);
+    ahb_expect(A_BATCH_SEED, c.bseed, 32'hFFFF_FFFF, what);
+    check_bases(what);
+  endtask
+
+  task automatic wait_ready(input string what);
+    bit [31:0] d;
+    int n;
+    n = 0;
+    do begin
+      ahb_read(A_STATUS, d);
+      n++;
+      if (n > 5000)
+        die($sformatf("%s: STATUS.READY never set (STATUS %08h)", what, d));
+    end while (!d[0]);
+  endtask
+
+  function automatic gsu_cfg make_cfg(bit feat_en, bit two_hop, int f0, int f1, u32 bseed);
+    gsu_cfg c;
+    c = new;
+    c.feat_en = feat_en;
+    c.two_hop = two_hop;
+    c.fanout0 = f0;
+    c.fanout1 = f1;
+    c.bseed = bseed;
+    return c;
+  endfunction
+
+  function automatic gsu_graph random_graph(int n, int dmin, int dmax, u32 salt);
+    gsu_graph g;
+    g = new;
+    g.random_nodes(rng, n, salt);
+    g.random_edges(rng, 0, n - 1, dmin, dmax, 0, n - 1);
+    g.build();
+    return g;
+  endfunction
+
+  function automatic u32_q pick_seeds(gsu_graph g, int count, bit distinct);
+    u32_q q;
+    bit used[u32];
+    while (q.size() < count) begin
+      u32 id;
+      id = g.ids[rng.below(g.n)];
+      if (distinct && used.exists(id))
+        continue;
+      used[id] = 1;
+      q.push_back(id);
+    end
+    return q;
+  endfunction
+
+  function automatic gsu_batch new_batch(string name);
+    gsu_batch b;
+    b = new(batches.size() + 1, name, cur_cfg, graph);
+    batches.push_back(b);
+    sb = b;
+    eb = b;
+    fb = b;
+    return b;
+  endfunction
+
+  function automatic void queue_seeds(u32_q ids, int gap_pct, bit last);
+    foreach (ids[i]) begin
+      seed_q.push_back(ids[i]);
+      seed_last_q.push_back(last && i == ids.size() - 1);
+      seed_delay_q.push_back(rng.chance(gap_pct) ? rng.range(1, 6) : 0);
+    end
+  endfunction
+
+  function automatic void queue_seed(u32 id, int delay, bit last);
+    seed_q.push_back(id);
+    seed_last_q.push_back(last);
+    seed_delay_q.push_back(delay);
+  endfunction
+
+  task automatic wait_batch(gsu_batch b, input int limit);
+    longint t0;
+    t0 = cycle;
+    while (!(b.edge_done && b.feat_done)) begin
+      @(posedge clk);
+      if (cycle - t0 > longint'(limit))
+        die($sformatf("batch %0d (%s) not closed after %0d cycles: %0d seeds accepted, %0d records, %0d rows, edge end %0d, feature end %0d",
+                      b.num, b.name, limit, b.seeds.size(), b.erec.size(), b.flid.size(), b.edge_done, b.feat_done));
+    end
+  endtask
+
+  // check the batch, then the registers that report on it
+  task automatic close_batch(gsu_batch b, input bit exp_axi_err = 0, input bit exp_unexpected = 0);
+    bit [31:0] d;
+    bit [31:0] exp_err;
+    int n;
+    b.check();
+    batches_done_exp++;
+    $display("batch %0d (%s): %0d seeds, %0d nodes, %0d expansions, %0d+%0d edge records, %0d feature rows, %0d dropped inserts, %0d cycles",
+             b.num, b.name, b.seeds.size(), b.distinct, b.n_expansions, b.hop0_edges, b.hop1_edges, b.flid.size(), b.dropped_inserts,
+             (b.edge_end_cycle > b.feat_end_cycle ? b.edge_end_cycle : b.feat_end_cycle) - b.first_cycle);
+    n = 0;
+    do begin
+      ahb_read(A_STATUS, d);
+      n++;
+      if (n > 5000)
+        die($sformatf("batch %0d: STATUS %08h, expected %0d batches done and READY", b.num, d, batches_done_exp));
+    end while (int'(d[31:16]) != batches_done_exp || !d[0]);
+    hclk_wait(8);
+    exp_err = {29'b0, exp_unexpected, exp_axi_err, b.dropped_inserts > 0};
+    ahb_read(A_LAST_ERRORS, d);
+    if (d[2:0] != exp_err[2:0])
+      fail($sformatf("batch %0d: LAST_ERRORS %08h, expected %08h", b.num, d, exp_err));
+    ahb_read(A_LAST_OVERFLOW, d);
+    if (int'(d[15:0]) != (b.dropped_inserts > 65535 ? 65535 : b.dropped_inserts))
+      fail($sformatf("batch %0d: LAST_OVERFLOW %0d, expected %0d", b.num, d[15:0], b.dropped_inserts));
+  endtask
+
+  task automatic run_batch(string name, u32_q ids, input int gap_pct = 0, input int limit = 100000);
+    gsu_batch b;
+    b = new_batch(name);
+    queue_seeds(ids, gap_pct, 1);
+    wait_batch(b, limit);
+    close_batch(b);
+  endtask
+
+  task automatic wait_quiet(input int n);
+    int quiet;
+    quiet = 0;
+    while (quiet < n) begin
+      @(posedge clk);
+      if (mem_outstanding[0] == 0 && mem_outstanding[1] == 0 && cycle - last_activity > 2)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // reset and register checks common to every run
+  task automatic bring_up();
+    bit [31:0] d;
+    clk_wait(16);
+    @(negedge hclk);
+    hresetn = 1;
+    rst_release_req = 1;
+    clk_wait(4);
+    xcheck_on = 1;
+    ahb_check_on = 1;
+    ahb_expect(A_ID, 32'h4753_0100, 32'hFFFF_FFFF, "ID");
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after reset");
+    ahb_expect(A_FANOUT, 32'h0000_1010, 32'hFFFF_FFFF, "FANOUT after reset");
+    ahb_expect(A_BATCH_SEED, 32'h0, 32'hFFFF_FFFF, "BATCH_SEED after reset");
+    program_bases();
+    check_bases("bases");
+    wait_ready("bring-up");
+    ahb_read(A_STATUS, d);
+    if (d[31:16] != 0 || d[1])
+      fail($sformatf("STATUS %08h after reset", d));
+  endtask
+
+  // runs
+  task automatic t_basic();
+    u32_q s;
+    bit [31:0] d;
+
+    // register file details
+    ahb_write(A_BATCH_SEED, 32'hA5A5_0001);
+    ahb_write(A_BATCH_SEED, 32'hFFFF_FFFF, 3'd1);
+    ahb_write(A_BATCH_SEED, 32'hFFFF_FFFF, 3'd0);
+    ahb_expect(A_BATCH_SEED, 32'hA5A5_0001, 32'hFFFF_FFFF, "write with HSIZE below 2");
+    ahb_write(12'h040, 32'hFFFF_FFFF);
+    ahb_expect(12'h040, 32'h0, 32'hFFFF_FFFF, "unused offset");
+    ahb_expect(12'h030, 32'h0, 32'hFFFF_FFFF, "unused offset");
+
+    graph = random_graph(200, 0, 30, 32'h0BA5_1C00);
+    mem_graph = graph;
+    set_config(make_cfg(1, 0, 16, 12, rng.word()));
+    check_config(cur_cfg, "basic");
+    s = pick_seeds(graph, 20, 0);
+    run_batch("one hop", s, 30);
+    set_config(make_cfg(1, 0, 7, 3, rng.word()));
+    s = pick_seeds(graph, 24, 0);
+    run_batch("one hop, fanout 7", s, 0);
+    ahb_read(A_STATUS, d);
+    $display("basic: STATUS %08h", d);
+  endtask
+
+  task automatic t_two_hop();
+    gsu_batch b;
+    bit [31:0] d;
+    graph = random_graph(300, 0, 24, 32'h2200_0777);
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    b = new_batch("two hops");
+    queue_seeds(pick_seeds(graph, 12, 1), 20, 0);
+    while (b.seeds.size() < 12)
+      @(posedge clk);
+    hclk_wait(20);
+    ahb_read(A_STATUS, d);
+    if (d[1:0] != 2'b10)
+      fail($sformatf("STATUS %08h while a batch is open", d));
+    queue_seed(graph.ids[5], 0, 1);
+    wait_batch(b, 100000);
+    close_batch(b);
+    set_config(make_cfg(1, 1, 5, 3, rng.word()));
+    run_batch("two hops, fanout 5/3", pick_seeds(graph, 20, 0), 0);
+
+    // long column lists span many beats
+    graph = random_graph(500, 0, 300, 32'h2200_0888);
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    run_batch("two hops, degree up to 300", pick_seeds(graph, 10, 0), 10);
+  endtask
+
+  task automatic t_sustained();
+    gsu_batch b;
+    real rate;
+    int recs;
+    graph = random_graph(2000, 8, 24, 32'h5057_A1ED);
+    mem_graph = graph;
+    set_config(make_cfg(0, 1, 16, 16, rng.word()));
+    b = new_batch("sustained");
+    queue_seeds(pick_seeds(graph, 300, 1), 0, 1);
+    wait_batch(b, 200000);
+    close_batch(b);
+    recs = b.figure_window(rate);
+    $display("sustained: %0d records from cycle %0d to %0d (first to last hop-1 edge record)", recs, b.first_hop1, b.last_hop1);
+    $display("FIGURE sustained_inserts_per_cycle %0.2f", rate);
+  endtask
+
+  task automatic t_feature_burst();
+    gsu_batch b;
+    real rate;
+    graph = random_graph(2000, 8, 24, 32'hFEA7_0001);
+    mem_graph = graph;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    feat_hold = 1;
+    b = new_batch("feature burst");
+    queue_seeds(pick_seeds(graph, 40, 1), 0, 1);
+    while (!b.edge_done) begin
+      @(posedge clk);
+      if (cycle - b.first_cycle > 100000 && b.first_cycle > 0)
+        die("feature burst: edge stream did not close while m_feat was held");
+    end
+    wait_quiet(300);
+    if (b.flid.size() != 0)
+      fail("feature rows left while tready was low");
+    measure_burst = 1;
+    burst_rows = 0;
+    feat_hold = 0;
+    wait_batch(b, 50000);
+    measure_burst = 0;
+    close_batch(b);
+    if (burst_rows < 256)
+      fail($sformatf("feature burst held only %0d rows", burst_rows));
+    rate = real'(burst_rows) / real'(burst_last - burst_first + 1);
+    $display("feature_burst: %0d rows buffered, taken from cycle %0d to %0d", burst_rows, burst_first, burst_last);
+    $display("FIGURE feature_rows_per_cycle %0.2f", rate);
+  endtask
+
+  task automatic t_peak();
+    gsu_batch b;
+    graph = random_graph(1800, 8, 24, 32'h9EA4_0000);
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    ring_peak = 1;
+    b = new_batch("peak");
+    queue_seeds(pick_seeds(graph, 150, 1), 0, 1);
+    wait_batch(b, 200000);
+    ring_peak = 0;
+    $display("peak: %0d cycles from first seed to close", (b.edge_end_cycle > b.feat_end_cycle ? b.edge_end_cycle : b.feat_end_cycle) - b.first_cycle);
+    close_batch(b);
+  endtask
+
+  task automatic t_reset_core();
+    gsu_batch b;
+    gsu_batch b2;
+    u32_q s2;
+    bit [31:0] d;
+    graph = random_graph(1000, 4, 24, 32'h8E5E_7C0E);
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    b = new_batch("aborted");
+    queue_seeds(pick_seeds(graph, 100, 1), 0, 1);
+    while (b.erec.size() < 300 || mem_outstanding[0] + mem_outstanding[1] < 20) begin
+      @(posedge clk);
+      if (b.edge_done)
+        die("reset_core: batch closed before the reset");
+    end
+    $display("reset_core: rst_n asserted at cycle %0d with %0d reads outstanding, %0d records out", cycle, mem_outstanding[0] + mem_outstanding[1], b.erec.size());
+    rst_assert_req = 1;
+    clk_wait(12);
+    seed_q.delete();
+    seed_last_q.delete();
+    seed_delay_q.delete();
+    batches.delete();
+    batches_done_exp = 0;
+    b2 = new_batch("after core reset");
+    s2 = pick_seeds(graph, 40, 0);
+    queue_seeds(s2, 0, 1);
+    first_seed_after_reset = -1;
+    rst_release_req = 1;
+    clk_wait(1);
+    ahb_read(A_STATUS, d);
+    hclk_wait(4);
+    ahb_read(A_STATUS, d);
+    if (d[0])
+      fail($sformatf("STATUS %08h shows READY during the clear after core reset", d));
+    check_config(cur_cfg, "registers after core reset");
+    wait_batch(b2, 100000);
+    $display("reset_core: first seed offered at cycle %0d, accepted at cycle %0d", rst_rise_cycle + 1, first_seed_after_reset);
+    if (first_seed_after_reset - rst_rise_cycle < 128)
+      fail($sformatf("seed accepted %0d cycles after core reset, before the table clear", first_seed_after_reset - rst_rise_cycle));
+    close_batch(b2);
+    ahb_read(A_STATUS, d);
+    if (d[31:16] != 1)
+      fail($sformatf("STATUS %08h: BATCHES_DONE should count from the core reset", d));
+  endtask
+
+  task automatic t_reset_fabric();
+    gsu_batch b;
+    gsu_batch b2;
+    gsu_cfg c;
+    u32_q s;
+    bit [31:0] d;
+    graph = random_graph(600, 0, 24, 32'hFAB0_0001);
+    mem_graph = graph;
+    c = make_cfg(1, 1, 12, 10, rng.word());
+    set_config(c);
+    b = new_batch("open across fabric reset");
+    s = pick_seeds(graph, 60, 1);
+    for (int i = 0; i < 30; i++)
+      queue_seed(s[i], rng.range(0, 4), 0);
+    while (b.seeds.size() < 30 || b.erec.size() < 50)
+      @(posedge clk);
+    $display("reset_fabric: hresetn asserted at cycle %0d with %0d seeds in", cycle, b.seeds.size());
+    @(negedge hclk);
+    hresetn = 0;
+    hclk_wait(5);
+    // first cycle after release carries an address phase
+    @(negedge hclk);
+    hresetn = 1;
+    ahb_hsel = 1;
+    ahb_haddr = A_BATCH_SEED;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hwdata = 32'h1234_5678;
+    ahb_expect(A_BATCH_SEED, 32'h1234_5678, 32'hFFFF_FFFF, "write in the first cycle after hresetn");
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after hresetn");
+    ahb_expect(A_FANOUT, 32'h0000_1010, 32'hFFFF_FFFF, "FANOUT after hresetn");
+    ahb_expect(A_ROWPTR_LO, 32'h0, 32'hFFFF_FFFF, "ROWPTR_BASE_LO after hresetn");
+    ahb_expect(A_FEAT_HI, 32'h0, 32'hFFFF_FFFF, "FEAT_BASE_HI after hresetn");
+    for (int i = 30; i < 60; i++)
+      queue_seed(s[i], rng.range(0, 4), i == 59);
+    wait_batch(b, 100000);
+    close_batch(b);
+
+    // seeds offered while disabled must wait
+    seed_forbid = 1;
+    queue_seeds(pick_seeds(graph, 16, 0), 10, 1);
+    clk_wait(3000);
+    if (seed_q.size() != 16)
+      fail("seeds taken while the unit was disabled");
+    program_bases();
+    c = make_cfg(1, 0, 9, 4, rng.word());
+    cur_cfg = c.copy();
+    seed_forbid = 0;
+    b2 = new_batch("re-enabled");
+    set_config(c);
+    wait_batch(b2, 100000);
+    close_batch(b2);
+  endtask
+
+  task automatic t_backpressure();
+    graph = random_graph(400, 0, 24, 32'hB0C4_0011);
+    mem_graph = graph;
+    edge_ready_pct = 40;
+    feat_ready_pct = 50;
+    arready_low_pct = 30;
+    set_config(make_cfg(1, 1, 16, 8, rng.word()));
+    run_batch("random back-pressure", pick_seeds(graph, 30, 0), 40, 200000);
+    edge_ready_pct = 70;
+    feat_ready_pct = 100;
+    feat_wait_edge = 1;
+    set_config(make_cfg(1, 0, 8, 8, rng.word()));
+    run_batch("features after edge tlast", pick_seeds(graph, 8, 1), 0);
+    feat_wait_edge = 0;
+    edge_ready_pct = 25;
+    arready_low_pct = 50;
+    set_config(make_cfg(0, 1, 12, 12, rng.word()));
+    run_batch("features off, slow receiver", pick_seeds(graph, 20, 0), 30, 200000);
+    edge_ready_pct = 100;
+    arready_low_pct = 0;
+  endtask
+
+  task automatic t_errors();
+    gsu_batch b;
+    u32_q s;
+    int errs0;
+    int drops;
+    bit [10:0] target;
+    int z;
+    int first_collider;
+    bit taken[u32];
+
+    // error responses
+    graph = random_graph(300, 0, 24, 32'hE220_0001);
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 10, 6, rng.word()));
+    b = new_batch("SLVERR");
+    b.allow_taint = 1;
+    err_block.delete();
+    errs0 = slverr_count;
+    slverr_pct = 5;
+    queue_seeds(pick_seeds(graph, 25, 0), 10, 1);
+    wait_batch(b, 100000);
+    slverr_pct = 0;
+    $display("errors: %0d reads answered with SLVERR", slverr_count - errs0);
+    close_batch(b, slverr_count != errs0, 0);
+    err_block.delete();
+
+    // unexpected beats while the batch is open and quiet
+    set_config(make_cfg(1, 0, 8, 8, rng.word()));
+    b = new_batch("unexpected beat");
+    s = pick_seeds(graph, 11, 1);
+    for (int i = 0; i < 10; i++)
+      queue_seed(s[i], 0, 0);
+    while (b.seeds.size() < 10)
+      @(posedge clk);
+    wait_quiet(300);
+    inject_id[0] = {2'd1, 2'b00, 8'd77};
+    inject_valid[0] = 1;
+    inject_id[1] = {2'd2, 2'b01, 8'h05};
+    inject_valid[1] = 1;
+    clk_wait(50);
+    queue_seed(s[10], 0, 1);
+    wait_batch(b, 100000);
+    close_batch(b, 0, 1);
+
+    // overflow from 24 nodes with one home hash
+    graph = new;
+    graph.random_nodes(rng, 300, 32'h0F10_0000);
+    graph.random_edges(rng, 0, 299, 0, 12, 0, 299);
+    target = home_hash(rng.word());
+    first_collider = 300;
+    foreach (graph.gen_id[i])
+      taken[graph.gen_id[i]] = 1;
+    while (graph.gen_id.size() < 324) begin
+      u32 id;
+      id = rng.word();
+      if (home_hash(id) == target && !taken.exists(id)) begin
+        taken[id] = 1;
+        void'(graph.add_node(id));
+      end
+    end
+    z = graph.add_node(scramble(32'hC011_1DE5));
+    for (int i = 318; i < 324; i++)
+      graph.add_edge(z, i);
+    graph.build();
+    mem_graph = graph;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    b = new_batch("overflow");
+    s = pick_seeds(graph, 6, 1);
+    for (int i = first_collider; i < 324; i++)
+      s.push_back(graph.gen_id[i]);
+    s.push_back(graph.gen_id[323]);
+    s.push_back(graph.gen_id[z]);
+    queue_seeds(s, 0, 1);
+    wait_batch(b, 100000);
+    close_batch(b);
+    drops = 0;
+    foreach (b.seed_drop[u])
+      drops++;
+    $display("errors: overflow batch dropped %0d seeds and %0d inserts", drops, b.dropped_inserts);
+    if (drops == 0)
+      fail("overflow batch dropped no seed");
+  endtask
+
+  task automatic t_review();
+    gsu_batch b;
+    gsu_cfg c1;
+    gsu_cfg c2;
+    u32_q s;
+    int a_node;
+    int b_node;
+    int c_node;
+    int d_node;
+    int late;
+    int hub;
+    u32 rep;
+
+    // seed that is also a neighbor, in both orders, repeated seeds, late miss
+    graph = new;
+    graph.random_nodes(rng, 300, 32'h4E71_E000);
+    graph.random_edges(rng, 0, 299, 0, 20, 0, 299);
+    a_node = graph.add_node(scramble(32'hAAAA_0001));
+    b_node = graph.add_node(scramble(32'hAAAA_0002));
+    c_node = graph.add_node(scramble(32'hAAAA_0003));
+    d_node = graph.add_node(scramble(32'hAAAA_0004));
+    late = graph.add_node(scramble(32'hAAAA_0005));
+    graph.random_edges(rng, a_node, a_node, 4, 4, 0, 299);
+    graph.add_edge(a_node, b_node);
+    graph.random_edges(rng, b_node, b_node, 5, 5, 0, 299);
+    graph.random_edges(rng, c_node, c_node, 5, 5, 0, 299);
+    graph.random_edges(rng, d_node, d_node, 3, 3, 0, 299);
+    graph.add_edge(d_node, c_node);
+    graph.build();
+    mem_graph = graph;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    b = new_batch("seed after neighbor, repeats, late miss");
+    rep = graph.gen_id[7];
+    queue_seed(graph.gen_id[a_node], 0, 0);
+    queue_seed(graph.gen_id[b_node], 700, 0);
+    queue_seed(graph.gen_id[c_node], 0, 0);
+    queue_seed(graph.gen_id[d_node], 0, 0);
+    queue_seed(rep, 0, 0);
+    queue_seed(rep, 0, 0);
+    queue_seed(rep, 0, 0);
+    s = pick_seeds(graph, 8, 0);
+    queue_seeds(s, 20, 0);
+    queue_seed(graph.gen_id[late], 700, 1);
+    while (b.seeds.size() < 15)
+      @(posedge clk);
+    while (seed_q.size() > 0)
+      @(posedge clk);
+    feat_hold = 1;
+    clk_wait(400);
+    feat_hold = 0;
+    wait_batch(b, 100000);
+    close_batch(b);
+    if (!b.g2l.exists(graph.gen_id[late]))
+      fail("late seed not stored");
+
+    // features off
+    set_config(make_cfg(0, 0, 6, 6, rng.word()));
+    run_batch("features off", pick_seeds(graph, 10, 0), 10);
+
+    // a node of 4096 neighbors
+    graph = new;
+    graph.random_nodes(rng, 600, 32'h4B0B_0000);
+    graph.random_edges(rng, 0, 599, 0, 16, 0, 599);
+    hub = graph.add_node(scramble(32'h0000_4096));
+    graph.random_edges(rng, hub, hub, 4096, 4096, 0, 599);
+    graph.build();
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    s = pick_seeds(graph, 5, 0);
+    s.push_front(graph.gen_id[hub]);
+    run_batch("4096 neighbors", s, 0);
+
+    // configuration written in mid-batch
+    c1 = make_cfg(1, 1, 6, 4, rng.word());
+    c2 = make_cfg(0, 1, 3, 2, rng.word());
+    set_config(c1);
+    b = new_batch("configuration changed in mid-batch");
+    s = pick_seeds(graph, 16, 0);
+    for (int i = 0; i < 8; i++)
+      queue_seed(s[i], 0, 0);
+    while (b.seeds.size() < 8)
+      @(posedge clk);
+    set_config(c2, 0);
+    hclk_wait(60);
+    for (int i = 8; i < 16; i++)
+      queue_seed(s[i], 0, i == 15);
+    wait_batch(b, 100000);
+    close_batch(b);
+    run_batch("configuration of the next batch", pick_seeds(graph, 12, 0), 0);
+
+    // fanout 0 is taken as 1, above 16 as 16
+    set_config(make_cfg(1, 1, 0, 25, rng.word()));
+    run_batch("fanout clamp", pick_seeds(graph, 6, 0), 0);
+  endtask
+
+  // watchdog and run selection
+  initial begin
+    longint limit;
+    longint seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "basic";
+    if ($value$plusargs("seed=%d", seed))
+      rng = new(64'(seed));
+    mem_seed = rng.next();
+    limit = 600000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    fork
+      begin
+        @(negedge clk);
+        while (cycle < limit)
+          @(negedge clk);
+        die($sformatf("watchdog: %0d cycles", limit));
+      end
+    join_none
+    $display("run %s", test);
+    bring_up();
+    case (test)
+      "basic": t_basic();
+      "two_hop": t_two_hop();
+      "sustained": t_sustained();
+      "feature_burst": t_feature_burst();
+      "peak": t_peak();
+      "reset_core": t_reset_core();
+      "reset_fabric": t_reset_fabric();
+      "backpressure": t_backpressure();
+      "errors": t_errors();
+      "review": t_review();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
