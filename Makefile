@@ -1,0 +1,44 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/slice.mk
+include flow/top.mk
+-include model/model.mk
+
+BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
+UNIT_BENCHES := gsu_remap gsu_xbar gsu_slice gsu_roundtrip
+
+.PHONY: help lint bench unit ci signoff signoff-slice signoff-top early handoff clean
+
+help:
+	@echo "targets: lint bench unit model slice-place slice-finish top-place top-route ci signoff handoff"
+
+lint:
+	$(call lint_rtl,gsu_top,$(sort $(wildcard rtl/*.v)))
+
+# every run of the top-level bench in the simulator, one log a run
+bench:
+	$(call run_bench,tb/gsu_tb.f,gsu_tb,build/bench,$(BENCH_RUNS))
+
+unit:
+	$(foreach bench,$(UNIT_BENCHES),$(call run_unit,tb/unit/$(bench).f,$(bench)_tb,build/unit/$(bench)) &&) true
+
+ci:
+	scripts/ci.sh
+
+signoff-slice: slice-finish slice-views
+	signoff run signoff/gsu_slice.toml
+
+signoff-top: top-finish
+	signoff run signoff/gsu_top.toml
+
+signoff: signoff-slice signoff-top
+
+early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
+	signoff run signoff/gsu_slice.toml --early $(SLICE_RESULTS)/place.def
+	signoff run signoff/gsu_top.toml --early $(TOP_RESULTS)/1_synth.v
+
+clean:
+	rm -rf build/gsu_slice build/gsu_top build/bench build/unit build/ci

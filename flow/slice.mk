@@ -1,0 +1,60 @@
+SLICE := gsu_slice
+SLICE_RESULTS := build/$(SLICE)
+SLICE_RTL ?= $(wildcard rtl/*.v)
+SLICE_SDC := constraints/$(SLICE).func.sdc
+SLICE_STAGES := floorplan pdn place cts route finish
+
+slice_env = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_RESULTS) FLOW_DIR=flow SDC_FILE=$(SLICE_SDC)
+
+.PHONY: slice-synth $(addprefix slice-,$(SLICE_STAGES)) slice-check slice-picture
+
+slice-synth: $(SLICE_RESULTS)/1_synth.v
+slice-floorplan: $(SLICE_RESULTS)/floorplan.odb
+slice-pdn: $(SLICE_RESULTS)/pdn.odb
+slice-place: $(SLICE_RESULTS)/place.odb
+slice-cts: $(SLICE_RESULTS)/cts.odb
+slice-route: $(SLICE_RESULTS)/route.odb
+slice-finish: $(SLICE_RESULTS)/final.gds
+
+$(SLICE_RESULTS)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,$(SLICE),$(SLICE_RESULTS),$(SLICE_SDC),$(SLICE_RTL))
+
+# each stage reads the database of the one before and writes STAGE.odb and STAGE.def
+$(SLICE_RESULTS)/floorplan.odb: $(SLICE_RESULTS)/1_synth.v flow/common/scan_swap.tcl
+$(SLICE_RESULTS)/pdn.odb: $(SLICE_RESULTS)/floorplan.odb
+$(SLICE_RESULTS)/place.odb: $(SLICE_RESULTS)/pdn.odb flow/common/scan_stitch.tcl $(SLICE_SDC)
+$(SLICE_RESULTS)/cts.odb: $(SLICE_RESULTS)/place.odb $(SLICE_SDC)
+$(SLICE_RESULTS)/route.odb: $(SLICE_RESULTS)/cts.odb $(SLICE_SDC)
+$(SLICE_RESULTS)/final.odb: $(SLICE_RESULTS)/route.odb
+
+$(SLICE_RESULTS)/%.odb: flow/slice/%.tcl flow/common/libraries.tcl
+	$(slice_env) $(call pnr,$<,$(SLICE_RESULTS)/$*.log)
+
+$(SLICE_RESULTS)/final.odb: flow/slice/finish.tcl flow/common/libraries.tcl
+	$(slice_env) $(call pnr,$<,$(SLICE_RESULTS)/finish.log)
+
+# the kit's layer table with the LEFs at absolute paths, since KLayout looks for them beside the DEF
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(addprefix $(SLICE_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram_256x128.lef)
+SLICE_CELL_GDS := $(addprefix $(SLICE_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds)
+
+$(SLICE_RESULTS)/klayout.lyt: $(SLICE_PLATFORM)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(SLICE_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+# the memories have no drawn view in the kit and stay empty cells
+$(SLICE_RESULTS)/final.gds: $(SLICE_RESULTS)/final.odb $(SLICE_RESULTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SLICE) -rd in_def=$(SLICE_RESULTS)/final.def -rd in_files="$(SLICE_CELL_GDS)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(@:.gds=.part.gds) \
+		-rd tech_file=$(SLICE_RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_RESULTS)/gds.log 2>&1 \
+		|| { tail -20 $(SLICE_RESULTS)/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+slice-check: $(SLICE_RESULTS)/place.odb
+	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/place.def
+
+slice-picture: $(SLICE_RESULTS)/place.png
+
+$(SLICE_RESULTS)/%.png: $(SLICE_RESULTS)/%.odb flow/common/picture.tcl
+	$(slice_env) STAGE=$* $(call layout_picture,flow/common/picture.tcl,$(SLICE_RESULTS)/picture.log)
