@@ -1,10 +1,14 @@
 module gsu_axi_port (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           scan_en,
 
   input  wire [3:0]     ar_valid,
+  // reads are 64-byte aligned and ARID[11:10] is the slice index, both restored at the output
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [159:0]   ar_addr,
   input  wire [47:0]    ar_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [3:0]     ar_len,
   output reg  [3:0]     ar_credit,
 
@@ -16,9 +20,9 @@ module gsu_axi_port (
 
   output reg            m_axi_arvalid,
   input  wire           m_axi_arready,
-  output reg  [39:0]    m_axi_araddr,
-  output reg  [11:0]    m_axi_arid,
-  output reg  [7:0]     m_axi_arlen,
+  output wire [39:0]    m_axi_araddr,
+  output wire [11:0]    m_axi_arid,
+  output wire [7:0]     m_axi_arlen,
   output wire [2:0]     m_axi_arsize,
   output wire [1:0]     m_axi_arburst,
   input  wire           m_axi_rvalid,
@@ -29,8 +33,8 @@ module gsu_axi_port (
   input  wire           m_axi_rlast
 );
 
-  // per slice AR queue of {len, id, addr}
-  reg  [52:0] queue_data [0:15];
+  // per slice AR queue of {len, id[9:0], addr[39:6]}
+  wire [44:0] entry [0:15];
   reg  [1:0]  write_ptr [0:3];
   reg  [1:0]  read_ptr [0:3];
   reg  [2:0]  count [0:3];
@@ -38,7 +42,11 @@ module gsu_axi_port (
   wire [3:0]  grant;
   wire [3:0]  pop;
   wire        advance;
-  reg  [52:0] selected;
+  wire        load;
+  reg  [44:0] selected;
+  reg  [46:0] ar_q;
+  wire        ar_clk;
+  wire        r_clk;
 
   assign m_axi_arsize = 3'd6;
   assign m_axi_arburst = 2'b01;
@@ -46,9 +54,11 @@ module gsu_axi_port (
   assign advance = !m_axi_arvalid || m_axi_arready;
 
   genvar k;
+  genvar e;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_queue
-      assign occupied[k] = (count[k] != 3'd0);
+      // held at zero in reset so the AR output register loads known values
+      assign occupied[k] = (count[k] != 3'd0) && rst_n;
       assign pop[k] = grant[k] && advance;
 
       always @(posedge clk) begin
@@ -69,10 +79,22 @@ module gsu_axi_port (
         end
       end
 
-      always @(posedge clk) begin
-        if (ar_valid[k]) begin
-          queue_data[4*k + write_ptr[k]] <= {ar_len[k], ar_id[12*k +: 12], ar_addr[40*k +: 40]};
+      for (e = 0; e < 4; e = e + 1) begin : g_entry
+        wire        entry_clk;
+        reg  [44:0] entry_q;
+
+        gsu_clock_gate u_entry_gate (
+          .clk         (clk),
+          .enable      (ar_valid[k] && (write_ptr[k] == e)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          entry_q <= {ar_len[k], ar_id[12*k +: 10], ar_addr[40*k+6 +: 34]};
         end
+
+        assign entry[4*k + e] = entry_q;
       end
     end
   endgenerate
@@ -86,16 +108,21 @@ module gsu_axi_port (
   );
 
   integer i;
+  integer j;
   always @* begin
-    selected = 53'd0;
+    selected = 45'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      if (grant[i]) begin
-        selected = selected | queue_data[{i[1:0], read_ptr[i]}];
+      for (j = 0; j < 4; j = j + 1) begin
+        if (grant[i] && (read_ptr[i] == j[1:0])) begin
+          selected = selected | entry[4*i + j];
+        end
       end
     end
   end
 
-  // AR output register
+  // AR output register, also loaded in reset
+  assign load = (advance && (|occupied)) || !rst_n;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
@@ -104,13 +131,20 @@ module gsu_axi_port (
     end
   end
 
-  always @(posedge clk) begin
-    if (advance && (|occupied)) begin
-      m_axi_araddr <= selected[39:0];
-      m_axi_arid <= selected[51:40];
-      m_axi_arlen <= {7'd0, selected[52]};
-    end
+  gsu_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always @(posedge ar_clk) begin
+    ar_q <= {grant[3] || grant[2], grant[3] || grant[1], selected};
   end
+
+  assign m_axi_araddr = {ar_q[33:0], 6'd0};
+  assign m_axi_arid = {ar_q[46:45], ar_q[43:34]};
+  assign m_axi_arlen = {7'd0, ar_q[44]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -131,13 +165,18 @@ module gsu_axi_port (
     end
   end
 
-  always @(posedge clk) begin
-    if (m_axi_rvalid && m_axi_rready) begin
-      r_data <= m_axi_rdata;
-      r_id <= m_axi_rid;
-      r_resp <= m_axi_rresp;
-      r_last <= m_axi_rlast;
-    end
+  gsu_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (m_axi_rvalid && m_axi_rready),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always @(posedge r_clk) begin
+    r_data <= m_axi_rdata;
+    r_id <= m_axi_rid;
+    r_resp <= m_axi_rresp;
+    r_last <= m_axi_rlast;
   end
 
 endmodule

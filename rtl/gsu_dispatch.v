@@ -1,6 +1,7 @@
 module gsu_dispatch (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         s_seed_tvalid,
   output reg          s_seed_tready,
@@ -42,9 +43,9 @@ module gsu_dispatch (
   input  wire [7:0]   sts_axi_error,
   input  wire [7:0]   sts_unexpected,
 
-  output reg  [7:0]   seed_valid,
-  output reg  [255:0] seed_id,
-  output reg  [127:0] seed_pos,
+  output wire [7:0]   seed_valid,
+  output wire [255:0] seed_id,
+  output wire [127:0] seed_pos,
   input  wire [7:0]   seed_credit,
 
   input  wire         xbar_empty,
@@ -94,9 +95,7 @@ module gsu_dispatch (
   wire        intake_pop;
   reg  [15:0] seed_position;
 
-  reg  [47:0] queue_head [0:7];
-  reg  [47:0] queue_tail [0:7];
-  reg  [1:0]  queue_count [0:7];
+  reg  [7:0]  queue_held;
   reg  [2:0]  credits [0:7];
   wire [7:0]  queue_push;
   wire [7:0]  queue_pop;
@@ -190,53 +189,44 @@ module gsu_dispatch (
     end
   end
 
-  // per slice seed queues and output registers
+  // per slice seed register, refilled in the cycle it goes to the slice
   genvar k;
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_queue
-      wire head_load;
-      wire head_shift;
-      wire tail_load;
+      wire        entry_clk;
+      reg  [47:0] entry;
 
       assign queue_push[k] = intake_pop && (home == k);
-      assign queue_full[k] = (queue_count[k] == 2'd2);
-      assign queue_pop[k] = (queue_count[k] != 2'd0) && (credits[k] != 3'd0);
-      assign queue_idle[k] = (queue_count[k] == 2'd0) && !seed_valid[k] && (credits[k] == 3'd4);
-
-      assign head_load = queue_push[k] && ((queue_count[k] == 2'd0) || ((queue_count[k] == 2'd1) && queue_pop[k]));
-      assign head_shift = queue_pop[k] && (queue_count[k] == 2'd2);
-      assign tail_load = queue_push[k] && (((queue_count[k] == 2'd1) && !queue_pop[k]) || ((queue_count[k] == 2'd2) && queue_pop[k]));
+      assign queue_pop[k] = queue_held[k] && (credits[k] != 3'd0);
+      assign queue_full[k] = queue_held[k] && !queue_pop[k];
+      assign queue_idle[k] = !queue_held[k] && (credits[k] == 3'd4);
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          queue_count[k] <= 2'd0;
+          queue_held[k] <= 1'b0;
           credits[k] <= 3'd4;
-          seed_valid[k] <= 1'b0;
         end else begin
-          if (queue_push[k] != queue_pop[k]) begin
-            queue_count[k] <= queue_push[k] ? queue_count[k] + 2'd1 : queue_count[k] - 2'd1;
-          end
+          queue_held[k] <= queue_push[k] || (queue_held[k] && !queue_pop[k]);
           if (seed_credit[k] != queue_pop[k]) begin
             credits[k] <= seed_credit[k] ? credits[k] + 3'd1 : credits[k] - 3'd1;
           end
-          seed_valid[k] <= queue_pop[k];
         end
       end
 
-      always @(posedge clk) begin
-        if (head_load) begin
-          queue_head[k] <= {seed_position, intake_head};
-        end else if (head_shift) begin
-          queue_head[k] <= queue_tail[k];
-        end
-        if (tail_load) begin
-          queue_tail[k] <= {seed_position, intake_head};
-        end
-        if (queue_pop[k]) begin
-          seed_id[32*k +: 32] <= queue_head[k][31:0];
-          seed_pos[16*k +: 16] <= queue_head[k][47:32];
-        end
+      gsu_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (queue_push[k] && !queue_full[k]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= {seed_position, intake_head};
       end
+
+      assign seed_valid[k] = queue_pop[k];
+      assign seed_id[32*k +: 32] = entry[31:0];
+      assign seed_pos[16*k +: 16] = entry[47:32];
     end
   endgenerate
 

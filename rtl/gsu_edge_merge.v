@@ -1,6 +1,7 @@
 module gsu_edge_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [7:0]   edge_valid,
   input  wire [255:0] edge_data,
@@ -12,12 +13,12 @@ module gsu_edge_merge (
 
   output reg          m_edge_tvalid,
   input  wire         m_edge_tready,
-  output reg  [255:0] m_edge_tdata,
+  output wire [255:0] m_edge_tdata,
   output reg          m_edge_tlast
 );
 
   // input FIFO per slice, four records each
-  reg  [31:0] fifo_data [0:31];
+  wire [31:0] entry [0:31];
   reg  [1:0]  write_ptr [0:7];
   reg  [1:0]  read_ptr [0:7];
   reg  [2:0]  count [0:7];
@@ -26,15 +27,20 @@ module gsu_edge_merge (
   wire [7:0]  pop;
   wire        advance;
   wire        flush_ready;
+  wire        load;
   reg         close_pending;
   reg  [255:0] beat;
+  reg  [255:0] tdata_n;
+  wire        output_clk;
 
   assign advance = !m_edge_tvalid || m_edge_tready;
 
   genvar k;
+  genvar e;
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_fifo
-      assign occupied[k] = (count[k] != 3'd0);
+      // held at zero in reset so the output register loads known values
+      assign occupied[k] = (count[k] != 3'd0) && rst_n;
       assign last_record[k] = (count[k] <= 3'd1);
       assign pop[k] = advance && occupied[k];
 
@@ -56,10 +62,22 @@ module gsu_edge_merge (
         end
       end
 
-      always @(posedge clk) begin
-        if (edge_valid[k]) begin
-          fifo_data[4*k + write_ptr[k]] <= edge_data[32*k +: 32];
+      for (e = 0; e < 4; e = e + 1) begin : g_entry
+        wire        entry_clk;
+        reg  [31:0] entry_q;
+
+        gsu_clock_gate u_entry_gate (
+          .clk         (clk),
+          .enable      (edge_valid[k] && (write_ptr[k] == e)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          entry_q <= edge_data[32*k +: 32];
         end
+
+        assign entry[4*k + e] = entry_q;
       end
     end
   endgenerate
@@ -68,7 +86,7 @@ module gsu_edge_merge (
   integer i;
   always @* begin
     for (i = 0; i < 8; i = i + 1) begin
-      beat[32*i +: 32] = occupied[i] ? fifo_data[{i[2:0], read_ptr[i]}] : 32'd0;
+      beat[32*i +: 32] = occupied[i] ? entry[{i[2:0], read_ptr[i]}] : 32'd0;
     end
   end
 
@@ -93,11 +111,21 @@ module gsu_edge_merge (
     end
   end
 
-  always @(posedge clk) begin
-    if (advance && ((|occupied) || flush_ready)) begin
-      m_edge_tdata <= beat;
-    end
+  // beat stored inverted so the flop's inverted output drives the port
+  assign load = (advance && ((|occupied) || flush_ready)) || !rst_n;
+
+  gsu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    tdata_n <= ~beat;
   end
+
+  assign m_edge_tdata = ~tdata_n;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -14,134 +14,89 @@ module gsu_feat_merge (
 
   output reg           m_feat_tvalid,
   input  wire          m_feat_tready,
-  output reg  [511:0]  m_feat_tdata,
+  output wire [511:0]  m_feat_tdata,
   output reg  [12:0]   m_feat_tuser,
   output reg           m_feat_tlast
 );
 
-  // input FIFO per slice, two rows of {lid, data}
-  wire [523:0] fifo_head [0:7];
-  reg  [7:0]   write_ptr;
-  reg  [7:0]   read_ptr;
-  reg  [1:0]   count [0:7];
-  wire [7:0]   occupied;
+  // input register per slice, one row of {lid, data}
+  wire [523:0] row [0:7];
+  reg  [7:0]   held;
   wire [7:0]   pop;
 
-  // column registers, column c merges slices c and c+4
+  // columns: column c merges slices 2c (north) and 2c+1 (south)
   wire [523:0] column_data [0:3];
-  reg  [3:0]   column_valid;
-  wire [3:0]   column_free;
+  wire [3:0]   column_valid;
   wire [3:0]   column_grant;
-  wire [3:0]   column_taken;
 
   wire         advance;
   wire         marker_ready;
+  wire         load;
   reg          close_pending;
   reg  [523:0] selected;
+  reg  [511:0] tdata_n;
   wire         output_clk;
 
+  // input registers, refilled only after the credit went back
   genvar k;
   generate
-    for (k = 0; k < 8; k = k + 1) begin : g_fifo
-      wire         entry0_clk;
-      wire         entry1_clk;
-      reg  [523:0] entry0;
-      reg  [523:0] entry1;
-
-      assign occupied[k] = (count[k] != 2'd0);
+    for (k = 0; k < 8; k = k + 1) begin : g_input
+      wire         row_clk;
+      reg  [523:0] row_q;
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          write_ptr[k] <= 1'b0;
-          read_ptr[k] <= 1'b0;
-          count[k] <= 2'd0;
-        end else begin
-          if (feat_valid[k]) begin
-            write_ptr[k] <= !write_ptr[k];
-          end
-          if (pop[k]) begin
-            read_ptr[k] <= !read_ptr[k];
-          end
-          if (feat_valid[k] != pop[k]) begin
-            count[k] <= feat_valid[k] ? count[k] + 2'd1 : count[k] - 2'd1;
-          end
+          held[k] <= 1'b0;
+        end else if (feat_valid[k]) begin
+          held[k] <= 1'b1;
+        end else if (pop[k]) begin
+          held[k] <= 1'b0;
         end
       end
 
-      // row storage is clocked only on a write
-      gsu_clock_gate u_entry0_gate (
+      gsu_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (feat_valid[k] && !write_ptr[k]),
+        .enable      (feat_valid[k]),
         .test_enable (scan_en),
-        .gated_clk   (entry0_clk)
+        .gated_clk   (row_clk)
       );
 
-      gsu_clock_gate u_entry1_gate (
-        .clk         (clk),
-        .enable      (feat_valid[k] && write_ptr[k]),
-        .test_enable (scan_en),
-        .gated_clk   (entry1_clk)
-      );
-
-      always @(posedge entry0_clk) begin
-        entry0 <= {feat_lid[12*k +: 12], feat_data[512*k +: 512]};
+      always @(posedge row_clk) begin
+        row_q <= {feat_lid[12*k +: 12], feat_data[512*k +: 512]};
       end
 
-      always @(posedge entry1_clk) begin
-        entry1 <= {feat_lid[12*k +: 12], feat_data[512*k +: 512]};
-      end
-
-      assign fifo_head[k] = read_ptr[k] ? entry1 : entry0;
+      assign row[k] = row_q;
     end
   endgenerate
 
-  // first level: north and south slice of each column
+  assign advance = !m_feat_tvalid || m_feat_tready;
+
+  // first level: north or south slice of each column
   genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_column
-      wire [1:0]   grant;
-      wire         column_clk;
-      reg  [523:0] column_q;
+      wire [1:0] request;
+      wire [1:0] grant;
 
-      assign column_free[c] = !column_valid[c] || column_taken[c];
+      // held at zero in reset so the output register loads known values
+      assign request = held[2*c +: 2] & {2{rst_n}};
+      assign column_valid[c] = |request;
 
       gsu_rr_arbiter #(.WIDTH(2)) u_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request ({occupied[c+4], occupied[c]}),
-        .advance (column_free[c]),
+        .request (request),
+        .advance (advance && column_grant[c]),
         .grant   (grant)
       );
 
-      assign pop[c] = grant[0] && column_free[c];
-      assign pop[c+4] = grant[1] && column_free[c];
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          column_valid[c] <= 1'b0;
-        end else if (column_free[c]) begin
-          column_valid[c] <= |grant;
-        end
-      end
-
-      gsu_clock_gate u_column_gate (
-        .clk         (clk),
-        .enable      (column_free[c] && (|grant)),
-        .test_enable (scan_en),
-        .gated_clk   (column_clk)
-      );
-
-      always @(posedge column_clk) begin
-        column_q <= grant[0] ? fifo_head[c] : fifo_head[c+4];
-      end
-
-      assign column_data[c] = column_q;
+      assign pop[2*c] = advance && column_grant[c] && grant[0];
+      assign pop[2*c+1] = advance && column_grant[c] && grant[1];
+      assign column_data[c] = (row[2*c] & {524{grant[0]}}) | (row[2*c+1] & {524{grant[1]}});
     end
   endgenerate
 
   // second level: the four columns into the output register
-  assign advance = !m_feat_tvalid || m_feat_tready;
-
   gsu_rr_arbiter #(.WIDTH(4)) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -149,8 +104,6 @@ module gsu_feat_merge (
     .advance (advance),
     .grant   (column_grant)
   );
-
-  assign column_taken = column_grant & {4{advance}};
 
   integer i;
   always @* begin
@@ -162,8 +115,8 @@ module gsu_feat_merge (
     end
   end
 
-  // end marker once every row has passed the columns
-  assign marker_ready = close_pending && !(|occupied) && !(|feat_valid) && !(|column_valid);
+  // end marker once every row has left the input registers
+  assign marker_ready = close_pending && !(|held) && !(|feat_valid);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -185,16 +138,21 @@ module gsu_feat_merge (
     end
   end
 
+  // row data stored inverted so the flop's inverted output drives the port
+  assign load = (advance && ((|column_valid) || marker_ready)) || !rst_n;
+
   gsu_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (advance && ((|column_valid) || marker_ready)),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always @(posedge output_clk) begin
-    m_feat_tdata <= selected[511:0];
+    tdata_n <= ~selected[511:0];
   end
+
+  assign m_feat_tdata = ~tdata_n;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -204,7 +162,7 @@ module gsu_feat_merge (
     end else begin
       feat_credit <= pop;
       done <= m_feat_tvalid && m_feat_tready && m_feat_tlast;
-      empty <= !(|occupied) && !(|feat_valid) && !(|column_valid);
+      empty <= !(|held) && !(|feat_valid);
     end
   end
 

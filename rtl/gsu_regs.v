@@ -1,6 +1,7 @@
 module gsu_regs (
   input  wire        hclk,
   input  wire        hrst_n,
+  input  wire        scan_en,
   input  wire        ahb_hsel,
   // byte lanes and the SEQ/NONSEQ distinction do not matter here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -48,8 +49,6 @@ module gsu_regs (
   localparam [3:0] ADDR_LAST_ERRORS   = 4'hA;
   localparam [3:0] ADDR_LAST_OVERFLOW = 4'hB;
   localparam [3:0] ADDR_ID            = 4'hF;
-
-  localparam [164:0] CONFIG_RESET = {3'd0, 5'd16, 5'd16, 120'd0, 32'd0};
 
   reg  [2:0]   ctrl;
   reg  [4:0]   fanout0;
@@ -197,10 +196,8 @@ module gsu_regs (
   end
 
   // configuration toward clk
-  gsu_cdc_bus #(
-    .WIDTH       (165),
-    .RESET_VALUE (CONFIG_RESET)
-  ) u_config_cdc (
+  gsu_cdc_bus #(.WIDTH(165)) u_config_cdc (
+    .scan_en     (scan_en),
     .src_clk     (hclk),
     .src_rst_n   (hrst_n),
     .src_data    ({ctrl, fanout0, fanout1, rowptr_hi, rowptr_lo, colidx_hi, colidx_lo, feat_hi, feat_lo, batch_seed}),
@@ -223,10 +220,8 @@ module gsu_regs (
   assign reg_batch_seed = config_copy[31:0];
 
   // status toward hclk
-  gsu_cdc_bus #(
-    .WIDTH       (37),
-    .RESET_VALUE (37'd0)
-  ) u_status_cdc (
+  gsu_cdc_bus #(.WIDTH(37)) u_status_cdc (
+    .scan_en     (scan_en),
     .src_clk     (clk),
     .src_rst_n   (rst_n),
     .src_data    ({status_batches_done, status_last_errors, status_last_overflow, status_batch_open, status_ready}),

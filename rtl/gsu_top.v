@@ -75,7 +75,6 @@ module gsu_top (
   reg          core_rst_stage_n;
   reg  [8:0]   core_rst_n;
   wire         top_rst_n;
-  wire         hrst_n;
 
   // configuration and control
   wire         reg_valid;
@@ -135,17 +134,25 @@ module gsu_top (
   // crossbars
   wire [7:0]   req_src_valid;
   wire [23:0]  req_src_dest;
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [447:0] req_src_data;
+  wire [207:0] rsp_src_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [63:0]  req_src_credit;
+  wire [399:0] req_src_keep;
   wire [7:0]   req_dst_valid;
+  wire [23:0]  req_dst_source;
+  wire [399:0] req_dst_keep;
   wire [447:0] req_dst_data;
   wire [7:0]   req_dst_credit;
   wire         req_empty;
   wire [7:0]   rsp_src_valid;
   wire [23:0]  rsp_src_dest;
-  wire [207:0] rsp_src_data;
   wire [63:0]  rsp_src_credit;
+  wire [159:0] rsp_src_keep;
   wire [7:0]   rsp_dst_valid;
+  wire [23:0]  rsp_dst_source;
+  wire [159:0] rsp_dst_keep;
   wire [207:0] rsp_dst_data;
   wire [7:0]   rsp_dst_credit;
   wire         rsp_empty;
@@ -187,19 +194,13 @@ module gsu_top (
 
   assign top_rst_n = core_rst_n[8];
 
-  gsu_reset_sync u_hclk_reset_sync (
-    .clk       (hclk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (hrst_n)
-  );
-
   assign scan_out[79:64] = 16'd0;
 
   // register file
   gsu_regs u_regs (
     .hclk                 (hclk),
-    .hrst_n               (hrst_n),
+    .hrst_n               (hresetn),
+    .scan_en              (scan_en),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),
@@ -233,6 +234,7 @@ module gsu_top (
   gsu_dispatch u_dispatch (
     .clk                  (clk),
     .rst_n                (top_rst_n),
+    .scan_en              (scan_en),
     .s_seed_tvalid        (s_seed_tvalid),
     .s_seed_tready        (s_seed_tready),
     .s_seed_tdata         (s_seed_tdata),
@@ -283,30 +285,54 @@ module gsu_top (
   );
 
   // crossbars
-  gsu_xbar #(.WIDTH(56)) u_xbar_req (
+  // the source slice, the slice bits of the frontier ID (its expanding slice) and of the neighbor ID (its
+  // home slice) follow from the crosspoint, so they are dropped on entry and restored on exit
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_xbar_fields
+      localparam [2:0] SLICE = k;
+      wire [2:0] req_source;
+      wire [2:0] rsp_source;
+      wire       rsp_dropped;
+
+      assign req_src_keep[50*k +: 50] = {req_src_data[56*k+52], req_src_data[56*k +: 49]};
+      assign req_source = req_dst_source[3*k +: 3];
+      assign req_dst_data[56*k +: 56] = {req_source, req_dst_keep[50*k+49], req_source, req_dst_keep[50*k +: 49]};
+
+      assign rsp_src_keep[20*k +: 20] = {rsp_src_data[26*k+24 +: 2], rsp_src_data[26*k+12 +: 9], rsp_src_data[26*k +: 9]};
+      assign rsp_source = rsp_dst_source[3*k +: 3];
+      assign rsp_dropped = rsp_dst_keep[20*k+19];
+      assign rsp_dst_data[26*k +: 26] = {rsp_dst_keep[20*k+18 +: 2], SLICE, rsp_dst_keep[20*k+9 +: 9],
+                                         rsp_source & {3{!rsp_dropped}}, rsp_dst_keep[20*k +: 9]};
+    end
+  endgenerate
+
+  gsu_xbar #(.WIDTH(50)) u_xbar_req (
     .clk        (clk),
     .rst_n      (top_rst_n),
     .scan_en    (scan_en),
     .src_valid  (req_src_valid),
     .src_dest   (req_src_dest),
-    .src_data   (req_src_data),
+    .src_data   (req_src_keep),
     .src_credit (req_src_credit),
     .dst_valid  (req_dst_valid),
-    .dst_data   (req_dst_data),
+    .dst_source (req_dst_source),
+    .dst_data   (req_dst_keep),
     .dst_credit (req_dst_credit),
     .empty      (req_empty)
   );
 
-  gsu_xbar #(.WIDTH(26)) u_xbar_rsp (
+  gsu_xbar #(.WIDTH(20)) u_xbar_rsp (
     .clk        (clk),
     .rst_n      (top_rst_n),
     .scan_en    (scan_en),
     .src_valid  (rsp_src_valid),
     .src_dest   (rsp_src_dest),
-    .src_data   (rsp_src_data),
+    .src_data   (rsp_src_keep),
     .src_credit (rsp_src_credit),
     .dst_valid  (rsp_dst_valid),
-    .dst_data   (rsp_dst_data),
+    .dst_source (rsp_dst_source),
+    .dst_data   (rsp_dst_keep),
     .dst_credit (rsp_dst_credit),
     .empty      (rsp_empty)
   );
@@ -315,6 +341,7 @@ module gsu_top (
   gsu_axi_port u_axi_port_0 (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .ar_valid       (ar_valid[3:0]),
     .ar_addr        (ar_addr[159:0]),
     .ar_id          (ar_id[47:0]),
@@ -343,6 +370,7 @@ module gsu_top (
   gsu_axi_port u_axi_port_1 (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .ar_valid       (ar_valid[7:4]),
     .ar_addr        (ar_addr[319:160]),
     .ar_id          (ar_id[95:48]),
@@ -372,6 +400,7 @@ module gsu_top (
   gsu_edge_merge u_edge_merge (
     .clk           (clk),
     .rst_n         (top_rst_n),
+    .scan_en       (scan_en),
     .edge_valid    (edge_valid),
     .edge_data     (edge_data),
     .edge_credit   (edge_credit),

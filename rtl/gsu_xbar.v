@@ -1,5 +1,5 @@
 module gsu_xbar #(
-  parameter WIDTH = 56
+  parameter WIDTH = 50
 ) (
   input  wire               clk,
   input  wire               rst_n,
@@ -9,14 +9,18 @@ module gsu_xbar #(
   input  wire [8*WIDTH-1:0] src_data,
   output wire [63:0]        src_credit,
   output wire [7:0]         dst_valid,
+  output wire [23:0]        dst_source,
   output wire [8*WIDTH-1:0] dst_data,
   input  wire [7:0]         dst_credit,
   output reg                empty
 );
 
-  // crosspoint queue q = 8*dest + src, two entries, head always in head_data
-  wire [WIDTH-1:0] head_data [0:63];
-  reg  [1:0]       count [0:63];
+  // crosspoint queue q = 8*dest + src, two entries and a head pointer
+  reg  [63:0]      held0;
+  reg  [63:0]      held1;
+  reg  [63:0]      head;
+  wire [WIDTH-1:0] entry0 [0:63];
+  wire [WIDTH-1:0] entry1 [0:63];
   wire [63:0]      push;
   wire [63:0]      pop;
   wire [63:0]      occupied;
@@ -33,56 +37,65 @@ module gsu_xbar #(
   generate
     for (q = 0; q < 64; q = q + 1) begin : g_queue
       localparam [5:0] INDEX = q[5:0];
-      wire [WIDTH-1:0] in_data;
-      wire             head_from_input;
-      wire             head_enable;
-      wire             tail_enable;
-      wire             head_clk;
-      wire             tail_clk;
-      reg  [WIDTH-1:0] head_q;
-      reg  [WIDTH-1:0] tail_q;
+      wire             target;
+      wire             entry0_clk;
+      wire             entry1_clk;
+      reg  [WIDTH-1:0] entry0_q;
+      reg  [WIDTH-1:0] entry1_q;
 
-      assign in_data = src_data[(q % 8)*WIDTH +: WIDTH];
       assign push[q] = src_valid[q % 8] && (src_dest[(q % 8)*3 +: 3] == INDEX[5:3]);
-      assign occupied[q] = (count[q] != 2'd0);
+      assign occupied[q] = held0[q] || held1[q];
 
-      // only the head clock waits for the arbiter, the data selects and the tail clock do not
-      assign head_from_input = count[q] != 2'd2;
-      assign head_enable = (push[q] && (count[q] == 2'd0)) || (pop[q] && ((count[q] == 2'd2) || push[q]));
-      assign tail_enable = push[q] && (count[q] != 2'd0);
+      // a write goes behind the head, or to the head when the queue is empty
+      assign target = head[q] ^ occupied[q];
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          count[q] <= 2'd0;
-        end else if (push[q] != pop[q]) begin
-          count[q] <= push[q] ? count[q] + 2'd1 : count[q] - 2'd1;
+          held0[q] <= 1'b0;
+          held1[q] <= 1'b0;
+          head[q] <= 1'b0;
+        end else begin
+          if (push[q] && !target) begin
+            held0[q] <= 1'b1;
+          end else if (pop[q] && !head[q]) begin
+            held0[q] <= 1'b0;
+          end
+          if (push[q] && target) begin
+            held1[q] <= 1'b1;
+          end else if (pop[q] && head[q]) begin
+            held1[q] <= 1'b0;
+          end
+          if (pop[q]) begin
+            head[q] <= !head[q];
+          end
         end
       end
 
-      // storage flops only see a clock edge when they load
-      gsu_clock_gate u_head_gate (
+      // entries see a clock edge only when written
+      gsu_clock_gate u_entry0_gate (
         .clk         (clk),
-        .enable      (head_enable),
+        .enable      (push[q] && !target),
         .test_enable (scan_en),
-        .gated_clk   (head_clk)
+        .gated_clk   (entry0_clk)
       );
 
-      gsu_clock_gate u_tail_gate (
+      gsu_clock_gate u_entry1_gate (
         .clk         (clk),
-        .enable      (tail_enable),
+        .enable      (push[q] && target),
         .test_enable (scan_en),
-        .gated_clk   (tail_clk)
+        .gated_clk   (entry1_clk)
       );
 
-      always @(posedge head_clk) begin
-        head_q <= head_from_input ? in_data : tail_q;
+      always @(posedge entry0_clk) begin
+        entry0_q <= src_data[(q % 8)*WIDTH +: WIDTH];
       end
 
-      always @(posedge tail_clk) begin
-        tail_q <= in_data;
+      always @(posedge entry1_clk) begin
+        entry1_q <= src_data[(q % 8)*WIDTH +: WIDTH];
       end
 
-      assign head_data[q] = head_q;
+      assign entry0[q] = entry0_q;
+      assign entry1[q] = entry1_q;
     end
   endgenerate
 
@@ -105,12 +118,17 @@ module gsu_xbar #(
 
       assign pop[8*d +: 8] = grant;
       assign dst_valid[d] = |grant;
+      assign dst_source[3*d +: 3] = {|grant[7:4], |{grant[7:6], grant[3:2]}, |{grant[7], grant[5], grant[3], grant[1]}};
 
       for (s = 0; s < 8; s = s + 1) begin : g_term
+        wire [WIDTH-1:0] pick;
+
+        assign pick = (entry0[8*d + s] & {WIDTH{grant[s] && !head[8*d + s]}}) |
+                      (entry1[8*d + s] & {WIDTH{grant[s] && head[8*d + s]}});
         if (s == 0) begin : g_first
-          assign terms[s] = head_data[8*d + s] & {WIDTH{grant[s]}};
+          assign terms[s] = pick;
         end else begin : g_next
-          assign terms[s] = terms[s-1] | (head_data[8*d + s] & {WIDTH{grant[s]}});
+          assign terms[s] = terms[s-1] | pick;
         end
         assign src_credit[8*s + d] = grant[s];
       end

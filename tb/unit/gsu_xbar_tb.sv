@@ -11,6 +11,7 @@ module gsu_xbar_tb;
   logic [8*WIDTH-1:0] src_data;
   logic [63:0]        src_credit;
   logic [7:0]         dst_valid;
+  logic [23:0]        dst_source;
   logic [8*WIDTH-1:0] dst_data;
   logic [7:0]         dst_credit;
   logic               empty;
@@ -24,6 +25,7 @@ module gsu_xbar_tb;
     .src_data   (src_data),
     .src_credit (src_credit),
     .dst_valid  (dst_valid),
+    .dst_source (dst_source),
     .dst_data   (dst_data),
     .dst_credit (dst_credit),
     .empty      (empty)
@@ -121,6 +123,8 @@ module gsu_xbar_tb;
           checks++;
           if (int'(word[52:50]) != d) begin
             fail($sformatf("packet for %0d delivered to %0d", word[52:50], d));
+          end else if (int'(dst_source[3*d +: 3]) != s) begin
+            fail($sformatf("packet from %0d reported as from %0d", s, dst_source[3*d +: 3]));
           end else if (seq != expect_seq[s][d]) begin
             fail($sformatf("pair %0d->%0d sequence %0d, expected %0d", s, d, seq, expect_seq[s][d]));
             expect_seq[s][d] = (seq + 1) % 65536;
