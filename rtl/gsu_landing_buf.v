@@ -42,6 +42,9 @@ module gsu_landing_buf #(
   reg [FEAT_ROWS-1:0] full;
   reg [8:0]           tag [0:FEAT_ROWS-1];
   reg [7:0]           rows_used;
+  // one place per slice in the top's feature merge
+  localparam [1:0] FEAT_CREDITS = 2'd1;
+
   reg [1:0]           drain_credits;
   integer             k;
   integer             m;
@@ -116,7 +119,7 @@ module gsu_landing_buf #(
   // any beat of this slice blocks the read, which keeps the check off the grant path
   assign read_free = !beat_valid;
   assign any_load = |load_req;
-  assign drain_req = pick_valid && (drain_credits != 2'd0);
+  assign drain_req = pick_valid && ((drain_credits != 2'd0) || drain_credit_return);
   assign drain_go = read_free && drain_req && (drain_first || !any_load);
   assign load_go = read_free && any_load && !drain_go;
   assign load_grant = load_go ? load_pick : {NUM_LOADERS{1'b0}};
@@ -154,7 +157,7 @@ module gsu_landing_buf #(
       candidate_valid <= 1'b0;
       candidate_row <= 8'd0;
       drain_first <= 1'b0;
-      drain_credits <= 2'd2;
+      drain_credits <= FEAT_CREDITS;
       drain_valid <= 1'b0;
       drain_lid <= 9'd0;
       for (k = 0; k < FEAT_ROWS; k = k + 1) begin

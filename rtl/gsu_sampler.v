@@ -35,6 +35,7 @@ module gsu_sampler #(
 );
 
   wire [NUM_CONTEXTS-1:0]    busy;
+  wire [NUM_CONTEXTS-1:0]    sending;
   wire [NUM_CONTEXTS-1:0]    start;
   wire [NUM_CONTEXTS-1:0]    send_valid;
   wire [NUM_CONTEXTS-1:0]    send_ready;
@@ -69,6 +70,7 @@ module gsu_sampler #(
         .task_offset    (task_offset),
         .task_row       (task_row),
         .busy           (busy[g]),
+        .sending        (sending[g]),
         .col_landed     (col_landed),
         .col_error      (col_error),
         .col_lap        (col_lap),
@@ -135,6 +137,6 @@ module gsu_sampler #(
     end
   end
 
-  assign idle = !(|busy) && !out_valid;
+  assign idle = !(|busy) && !(|sending) && !out_valid;
 
 endmodule

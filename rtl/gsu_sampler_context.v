@@ -14,6 +14,7 @@ module gsu_sampler_context (
   input  wire [3:0]   task_offset,
   input  wire [5:0]   task_row,
   output wire         busy,
+  output wire         sending,
 
   input  wire [31:0]  col_landed,
   input  wire [31:0]  col_error,
@@ -31,7 +32,6 @@ module gsu_sampler_context (
 );
 
   reg         active;
-  reg         sending;
   reg [31:0]  key;
   reg [8:0]   lid;
   reg         hop;
@@ -47,8 +47,11 @@ module gsu_sampler_context (
   reg [3:0]   word;
   reg [4:0]   scan_count;
   reg [23:0]  index;
+  reg         send_busy;
   reg [4:0]   send_slot;
   reg [4:0]   send_total;
+  reg [8:0]   send_node_lid;
+  reg         send_node_hop;
   wire [511:0] reservoir;
 
   // beat load
@@ -61,8 +64,9 @@ module gsu_sampler_context (
   // the row may still hold the beat of an earlier node, one lap behind
   assign load_row = next_row[4:0];
   assign row_ready = col_landed[next_row[4:0]] && (col_lap[next_row[4:0]] == next_row[5]);
-  assign load_req = active && !sending && (words_left != 24'd0) && !load_pending &&
-                    (scan_count <= 5'd2) && row_ready;
+  // the next beat may replace the scan register early only while no emit can stall
+  assign load_req = active && (words_left != 24'd0) && !load_pending &&
+                    ((scan_count == 5'd0) || ((scan_count <= 5'd2) && !send_busy)) && row_ready;
   assign load_take = load_req && load_grant;
   assign beat_start = first_beat ? {1'b0, first_offset} : 5'd0;
   assign beat_room = 5'd16 - beat_start;
@@ -70,10 +74,16 @@ module gsu_sampler_context (
 
   // scan one neighbor a cycle
   wire        emit;
+  wire        emit_free;
   reg  [31:0] emit_key;
   integer     k;
 
-  assign emit = (scan_count != 5'd0);
+  // while the previous node is sent from the reservoir, a fill may only take a slot already
+  // sent or never to be sent, and a replacement waits for the send to finish
+  assign emit_free = !send_busy ||
+                     ((index[23:5] == 19'd0) && (index[4:0] < fanout) &&
+                      ((index[4:0] < send_slot) || (index[4:0] >= send_total)));
+  assign emit = (scan_count != 5'd0) && emit_free;
 
   always @(*) begin
     emit_key = 32'd0;
@@ -124,21 +134,43 @@ module gsu_sampler_context (
   wire scan_done;
   wire [4:0] sampled;
 
-  assign scan_done = active && !sending && (words_left == 24'd0) && !load_pending &&
+  assign scan_done = active && !send_busy && (words_left == 24'd0) && !load_pending &&
                      (scan_count == 5'd0) && !draw_valid && !mult_valid;
   assign sampled = ({19'd0, fanout} < index) ? fanout : index[4:0];
 
   assign busy = active;
-  assign send_valid = sending && (send_slot != send_total);
+  assign sending = send_busy;
+  assign send_valid = send_busy;
   assign send_key = reservoir[32*send_slot[3:0] +: 32];
-  assign send_lid = lid;
-  assign send_hop = hop;
+  assign send_lid = send_node_lid;
+  assign send_hop = send_node_hop;
 
-  // control
+  // send stage, runs on while the next node is scanned
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      send_busy <= 1'b0;
+      send_slot <= 5'd0;
+      send_total <= 5'd0;
+      send_node_lid <= 9'd0;
+      send_node_hop <= 1'b0;
+    end else if (scan_done) begin
+      send_busy <= (sampled != 5'd0);
+      send_slot <= 5'd0;
+      send_total <= sampled;
+      send_node_lid <= lid;
+      send_node_hop <= hop;
+    end else if (send_valid && send_ready) begin
+      send_slot <= send_slot + 5'd1;
+      if (send_slot + 5'd1 == send_total) begin
+        send_busy <= 1'b0;
+      end
+    end
+  end
+
+  // scan control
   always @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      sending <= 1'b0;
       key <= 32'd0;
       lid <= 9'd0;
       hop <= 1'b0;
@@ -153,11 +185,8 @@ module gsu_sampler_context (
       word <= 4'd0;
       scan_count <= 5'd0;
       index <= 24'd0;
-      send_slot <= 5'd0;
-      send_total <= 5'd0;
     end else if (start) begin
       active <= 1'b1;
-      sending <= 1'b0;
       key <= task_key;
       lid <= task_lid;
       hop <= task_hop;
@@ -169,7 +198,6 @@ module gsu_sampler_context (
       load_pending <= 1'b0;
       scan_count <= 5'd0;
       index <= 24'd0;
-      send_slot <= 5'd0;
     end else begin
       if (load_take) begin
         load_pending <= 1'b1;
@@ -195,18 +223,7 @@ module gsu_sampler_context (
       end
 
       if (scan_done) begin
-        sending <= (sampled != 5'd0);
-        active <= (sampled != 5'd0);
-        send_slot <= 5'd0;
-        send_total <= sampled;
-      end
-
-      if (send_valid && send_ready) begin
-        send_slot <= send_slot + 5'd1;
-        if (send_slot + 5'd1 == send_total) begin
-          active <= 1'b0;
-          sending <= 1'b0;
-        end
+        active <= 1'b0;
       end
     end
   end

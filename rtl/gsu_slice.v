@@ -328,7 +328,8 @@ module gsu_slice #(
   reg [1:0] rsp_credits [0:7];
   wire      rsp_send;
 
-  assign rsp_ready = (rsp_credits[rsp_dest] != 2'd0);
+  // a returned credit is spent in the cycle it arrives, which takes a cycle off every credit loop
+  assign rsp_ready = (rsp_credits[rsp_dest] != 2'd0) || rsp_out_credit_q[rsp_dest];
   assign rsp_send = rsp_valid && rsp_ready;
 
   always @(posedge clk) begin
@@ -565,7 +566,7 @@ module gsu_slice #(
   wire [2:0] ar_pick;
   wire       ar_send;
 
-  assign ar_request = (ar_credits != 3'd0) ? {feat_ar_valid, col_ar_valid, ptr_ar_valid} : 3'd0;
+  assign ar_request = ((ar_credits != 3'd0) || ar_credit_q) ? {feat_ar_valid, col_ar_valid, ptr_ar_valid} : 3'd0;
   assign ar_high = ar_request & ar_mask;
   assign ar_pick_high = ar_high & (~ar_high + 3'd1);
   assign ar_pick_low = ar_request & (~ar_request + 3'd1);
@@ -619,7 +620,7 @@ module gsu_slice #(
     .hash (sample_hash)
   );
 
-  assign sample_ready = (req_credits[sample_hash[2:0]] != 2'd0);
+  assign sample_ready = (req_credits[sample_hash[2:0]] != 2'd0) || req_out_credit_q[sample_hash[2:0]];
   assign req_send = sample_valid && sample_ready;
 
   // outstanding requests of this slice
@@ -664,7 +665,7 @@ module gsu_slice #(
   wire        take_rsp;
   wire [31:0] rsp_edge;
 
-  assign edge_room = (edge_credits != 3'd0);
+  assign edge_room = (edge_credits != 3'd0) || edge_credit_q;
   assign rsp_record = rsp_fifo_valid && !rsp_head[25];
   assign take_srec = edge_room && srec_valid && (!rsp_record || edge_turn);
   assign take_rsp = edge_room && rsp_record && !take_srec;
