@@ -49,7 +49,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {
@@ -79,6 +79,7 @@
   "spec": "doc/spec.rst",
   "model": "tb/gsu_tb_pkg.sv",
   "macros": [
+    "gsu_slice",
     "fakeram7_128x64",
     "fakeram_256x128"
   ],

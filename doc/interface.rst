@@ -37,7 +37,7 @@ register advances, so no path runs combinationally from an input port to an outp
    * - ``hresetn``
      - in
      - 1
-     - register reset (AHB HRESETn), active low
+     - register reset (AHB HRESETn), active low, released synchronously to ``hclk``
    * - ``m0_axi_ar*``, ``m0_axi_r*``
      - 
      - 
@@ -412,7 +412,13 @@ A register reset (``hresetn``) alone returns the registers to their reset values
 An open batch finishes on the configuration it captured, and its seeds are still accepted up to
 ``tlast``. No new batch starts until software enables the unit again. The core's counters are not reset.
 
-No port accepts a transfer while the logic behind it is in reset. During ``rst_n``, ``s_seed_tready``,
-``m_edge_tvalid``, ``m_feat_tvalid``, ``arvalid`` and ``rready`` are 0. During ``hresetn``,
-``ahb_hreadyout`` is 1 and a transfer has no effect. The ring registers have no reset and keep running
+``rst_n`` reaches the core through a synchronizer, so ``clk`` must run while it is asserted, and the
+core's ports become inactive from the second rising edge of ``clk`` after ``rst_n`` falls. ``hresetn``
+is used as the synchronous reset of the register file, since AMBA makes its release synchronous to
+``hclk``, so a transfer whose address phase is in the first ``hclk`` cycle after the release takes
+effect.
+
+No port accepts a transfer while the logic behind it is in reset. While the core is in reset,
+``s_seed_tready``, ``m_edge_tvalid``, ``m_feat_tvalid``, ``arvalid`` and ``rready`` are 0 and every
+other output is 0 as well. During ``hresetn``, ``ahb_hreadyout`` is 1 and a transfer has no effect. The ring registers have no reset and keep running
 through both resets, because the ring belongs to the matrix clusters on either side.

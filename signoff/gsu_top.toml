@@ -4,13 +4,13 @@ patience = 3
 
 [files]
 synth = "build/gsu_top/1_synth.v"
-def = "build/gsu_top/6_final.def"
-gds = "build/gsu_top/6_final.gds"
+def = "build/gsu_top/final.def"
+gds = "build/gsu_top/final.gds"
 
 [[macro]]
 name = "gsu_slice"
 lef = "build/gsu_slice/gsu_slice.lef"
-gds = "build/gsu_slice/6_final.gds"
+gds = "build/gsu_slice/final.gds"
 lib = { slow = "build/gsu_slice/gsu_slice_slow.lib", typical = "build/gsu_slice/gsu_slice_typical.lib", fast = "build/gsu_slice/gsu_slice_fast.lib" }
 
 [[macro]]
