@@ -443,13 +443,14 @@ module gsu_tb;
   longint x_last[32];
   string x_name[32];
 
+  // counted apart from the other errors, so the list of outputs with X stays visible
   function automatic void xcheck(int k, string name, bit unknown);
     if (!unknown)
       return;
     if (x_seen[k] == 0) begin
       x_first[k] = cycle;
       x_name[k] = name;
-      fail($sformatf("X on %s at cycle %0d", name, cycle));
+      $display("X on %s at cycle %0d", name, cycle);
     end
     x_seen[k]++;
     x_last[k] = cycle;
@@ -530,8 +531,8 @@ module gsu_tb;
     if (ahb_check_on) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
-      if (hresetn && $isunknown(ahb_hrdata))
-        fail("X on HRDATA");
+      if (hresetn)
+        xcheck(21, "ahb_hrdata", $isunknown(ahb_hrdata));
     end
   end
 
@@ -581,14 +582,27 @@ module gsu_tb;
   endtask
 
   task automatic finish_run();
+    string x_list;
     clk_wait(20);
+    x_list = "";
     for (int k = 0; k < 32; k++)
-      if (x_seen[k] > 0)
-        $display("X on %s in %0d cycles, from cycle %0d to %0d", x_name[k], x_seen[k], x_first[k], x_last[k]);
-    if (errors == 0)
+      if (x_seen[k] > 0) begin
+        $display("X check: %s is X in %0d cycles, from cycle %0d to %0d", x_name[k], x_seen[k], x_first[k], x_last[k]);
+        x_list = {x_list, " ", x_name[k]};
+      end
+    if (x_list == "")
+      $display("X check: no output X");
+    else
+      $display("X check: outputs with X:%s", x_list);
+    if (errors == 0 && x_list == "")
       $display("BENCH PASS");
     else begin
-      $display("BENCH FAIL %s: %0d errors, first: %s", test, errors, first_error);
+      if (errors == 0)
+        $display("BENCH FAIL %s: X on outputs:%s, no other errors", test, x_list);
+      else if (x_list == "")
+        $display("BENCH FAIL %s: %0d errors, first: %s", test, errors, first_error);
+      else
+        $display("BENCH FAIL %s: X on outputs:%s, and %0d errors, first: %s", test, x_list, errors, first_error);
       $error("bench failed");
     end
     $finish;
@@ -865,34 +879,72 @@ module gsu_tb;
     $display("FIGURE sustained_inserts_per_cycle %0.2f", rate);
   endtask
 
-  task automatic t_feature_burst();
+  // every node is a seed and every neighbor is a seed too, so each slice stores exactly per_slice nodes
+  function automatic gsu_graph slice_graph(int per_slice, bit [7:0] slices, int dmax);
+    gsu_graph g;
+    int count[8];
+    bit taken[u32];
+    int total;
+    g = new;
+    total = per_slice * $countones(slices);
+    while (g.gen_id.size() < total) begin
+      u32 id;
+      bit [10:0] h;
+      id = rng.word();
+      h = home_hash(id);
+      if (slices[h[2:0]] && count[h[2:0]] < per_slice && !taken.exists(id)) begin
+        taken[id] = 1;
+        count[h[2:0]]++;
+        void'(g.add_node(id));
+      end
+    end
+    g.random_edges(rng, 0, total - 1, 0, dmax, 0, total - 1);
+    g.build();
+    return g;
+  endfunction
+
+  // rows land with m_feat held low, then leave with tready high
+  task automatic feature_burst(string name, gsu_graph g, output int rows, output real rate);
     gsu_batch b;
-    real rate;
-    graph = random_graph(2000, 8, 24, 32'hFEA7_0001);
-    mem_graph = graph;
+    graph = g;
+    mem_graph = g;
     set_config(make_cfg(1, 0, 16, 16, rng.word()));
     feat_hold = 1;
-    b = new_batch("feature burst");
-    queue_seeds(pick_seeds(graph, 40, 1), 0, 1);
+    b = new_batch(name);
+    queue_seeds(g.gen_id, 0, 1);
     while (!b.edge_done) begin
       @(posedge clk);
       if (cycle - b.first_cycle > 100000 && b.first_cycle > 0)
-        die("feature burst: edge stream did not close while m_feat was held");
+        die($sformatf("%s: edge stream did not close while m_feat was held", name));
     end
     wait_quiet(300);
     if (b.flid.size() != 0)
-      fail("feature rows left while tready was low");
+      fail($sformatf("%s: feature rows left while tready was low", name));
     measure_burst = 1;
     burst_rows = 0;
     feat_hold = 0;
     wait_batch(b, 50000);
     measure_burst = 0;
     close_batch(b);
-    if (burst_rows < 256)
-      fail($sformatf("feature burst held only %0d rows", burst_rows));
-    rate = real'(burst_rows) / real'(burst_last - burst_first + 1);
-    $display("feature_burst: %0d rows buffered, taken from cycle %0d to %0d", burst_rows, burst_first, burst_last);
+    rows = burst_rows;
+    if (rows != g.n)
+      fail($sformatf("%s: %0d rows in the burst for %0d nodes", name, rows, g.n));
+    rate = rows > 0 ? real'(rows) / real'(burst_last - burst_first + 1) : 0.0;
+    $display("%s: %0d rows buffered, taken from cycle %0d to %0d", name, rows, burst_first, burst_last);
+  endtask
+
+  task automatic t_feature_burst();
+    int rows;
+    real rate;
+    real single_rate;
+    feature_burst("balanced burst", slice_graph(40, 8'hFF, 6), rows, rate);
+    if (rows < 256)
+      fail($sformatf("balanced burst held only %0d rows", rows));
     $display("FIGURE feature_rows_per_cycle %0.2f", rate);
+    feature_burst("single-slice burst", slice_graph(40, 8'h08, 6), rows, single_rate);
+    if (rows < 32)
+      fail($sformatf("single-slice burst held only %0d rows", rows));
+    $display("FIGURE feature_rows_single_slice_per_cycle %0.2f", single_rate);
   endtask
 
   task automatic t_peak();
