@@ -53,8 +53,10 @@ module gsu_csr_walker (
   localparam ROW_FREE = 2'd0;
   localparam ROW_RESERVED = 2'd1;
   localparam ROW_LANDED = 2'd2;
+  localparam QUEUE_BITS = 4;
+  localparam QUEUE_DEPTH = 1 << QUEUE_BITS;
 
-  // node ring: queue and walker entries in one
+  // node ring: queued nodes and pointer reads
   reg [31:0] entry_key [0:15];
   reg [8:0]  entry_lid [0:15];
   reg [15:0] entry_hop;
@@ -64,12 +66,10 @@ module gsu_csr_walker (
   reg [15:0] entry_done;
   reg [39:0] entry_addr [0:15];
   reg [23:0] entry_degree [0:15];
-  reg [5:0]  entry_row [0:15];
 
   reg [4:0] tail;
   reg [4:0] issue_ptr;
   reg [4:0] column_ptr;
-  reg [4:0] head;
 
   wire [4:0] ring_count;
   wire       push;
@@ -77,7 +77,7 @@ module gsu_csr_walker (
   wire       ptr_ar_free;
   wire [36:0] ptr_sum;
 
-  assign ring_count = tail - head;
+  assign ring_count = tail - column_ptr;
   assign node_ready = (ring_count != 5'd16);
   assign push = node_valid && node_ready;
   assign ptr_ar_free = !ptr_ar_valid || ptr_ar_ready;
@@ -161,6 +161,24 @@ module gsu_csr_walker (
                         ((|degree_diff[39:24]) ? 24'hffffff : degree_diff[23:0]);
   assign column_addr = cfg_colidx_base + {start_ptr[37:0], 2'b00};
 
+  // hand-off queue, nodes with column rows reserved or being reserved
+  reg [31:0]            queue_key [0:QUEUE_DEPTH-1];
+  reg [8:0]             queue_lid [0:QUEUE_DEPTH-1];
+  reg [QUEUE_DEPTH-1:0] queue_hop;
+  reg [23:0]            queue_degree [0:QUEUE_DEPTH-1];
+  reg [3:0]             queue_offset [0:QUEUE_DEPTH-1];
+  reg [5:0]             queue_row [0:QUEUE_DEPTH-1];
+  reg [QUEUE_BITS:0]    queue_tail;
+  reg [QUEUE_BITS:0]    queue_head;
+
+  wire [QUEUE_BITS:0]   queue_count;
+  wire                  queue_room;
+  wire [QUEUE_BITS-1:0] queue_slot;
+
+  assign queue_count = queue_tail - queue_head;
+  assign queue_room = (queue_count != QUEUE_DEPTH);
+  assign queue_slot = queue_head[QUEUE_BITS-1:0];
+
   // column issue, one node at a time in ring order
   reg        col_active;
   reg [33:0] col_block;
@@ -178,29 +196,25 @@ module gsu_csr_walker (
   wire        col_issue;
 
   assign column_slot = column_ptr[3:0];
-  assign column_start = !col_active && (column_ptr != tail) && entry_done[column_slot];
+  assign column_start = !col_active && (column_ptr != tail) && entry_done[column_slot] && queue_room;
   assign column_words = {21'd0, entry_addr[column_slot][5:2]} + {1'b0, entry_degree[column_slot]} + 25'd15;
   assign column_beats = (entry_degree[column_slot] == 24'd0) ? 21'd0 : column_words[24:4];
   assign col_ar_free = !col_ar_valid || col_ar_ready;
   assign col_issue = col_active && (row_state[col_tail[4:0]] == ROW_FREE) && col_ar_free;
 
-  // hand-off in ring order, empty nodes retire at once
-  wire [3:0] head_slot;
-  wire       head_ready;
-  wire       head_empty;
-  wire       retire;
+  // hand-off in queue order, empty nodes never enter the queue
+  wire queue_push;
+  wire retire;
 
-  assign head_slot = head[3:0];
-  assign head_ready = (head != column_ptr);
-  assign head_empty = (entry_degree[head_slot] == 24'd0);
-  assign task_valid = head_ready && !head_empty;
-  assign retire = head_ready && (head_empty || task_ready);
-  assign task_key = entry_key[head_slot];
-  assign task_lid = entry_lid[head_slot];
-  assign task_hop = entry_hop[head_slot];
-  assign task_degree = entry_degree[head_slot];
-  assign task_offset = entry_addr[head_slot][5:2];
-  assign task_row = entry_row[head_slot];
+  assign queue_push = column_start && (entry_degree[column_slot] != 24'd0);
+  assign task_valid = (queue_count != {(QUEUE_BITS+1){1'b0}});
+  assign retire = task_valid && task_ready;
+  assign task_key = queue_key[queue_slot];
+  assign task_lid = queue_lid[queue_slot];
+  assign task_hop = queue_hop[queue_slot];
+  assign task_degree = queue_degree[queue_slot];
+  assign task_offset = queue_offset[queue_slot];
+  assign task_row = queue_row[queue_slot];
 
   // ring registers
   always @(posedge clk) begin
@@ -208,7 +222,6 @@ module gsu_csr_walker (
       tail <= 5'd0;
       issue_ptr <= 5'd0;
       column_ptr <= 5'd0;
-      head <= 5'd0;
       entry_hop <= 16'd0;
       entry_error <= 16'd0;
       entry_await <= 16'd0;
@@ -219,7 +232,6 @@ module gsu_csr_walker (
         entry_word[k] <= 3'd0;
         entry_addr[k] <= 40'd0;
         entry_degree[k] <= 24'd0;
-        entry_row[k] <= 6'd0;
       end
     end else begin
       if (push) begin
@@ -249,12 +261,37 @@ module gsu_csr_walker (
       end
 
       if (column_start) begin
-        entry_row[column_slot] <= col_tail;
         column_ptr <= column_ptr + 5'd1;
+      end
+    end
+  end
+
+  // hand-off queue registers
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_tail <= {(QUEUE_BITS+1){1'b0}};
+      queue_head <= {(QUEUE_BITS+1){1'b0}};
+      queue_hop <= {QUEUE_DEPTH{1'b0}};
+      for (k = 0; k < QUEUE_DEPTH; k = k + 1) begin
+        queue_key[k] <= 32'd0;
+        queue_lid[k] <= 9'd0;
+        queue_degree[k] <= 24'd0;
+        queue_offset[k] <= 4'd0;
+        queue_row[k] <= 6'd0;
+      end
+    end else begin
+      if (queue_push) begin
+        queue_key[queue_tail[QUEUE_BITS-1:0]] <= entry_key[column_slot];
+        queue_lid[queue_tail[QUEUE_BITS-1:0]] <= entry_lid[column_slot];
+        queue_hop[queue_tail[QUEUE_BITS-1:0]] <= entry_hop[column_slot];
+        queue_degree[queue_tail[QUEUE_BITS-1:0]] <= entry_degree[column_slot];
+        queue_offset[queue_tail[QUEUE_BITS-1:0]] <= entry_addr[column_slot][5:2];
+        queue_row[queue_tail[QUEUE_BITS-1:0]] <= col_tail;
+        queue_tail <= queue_tail + {{QUEUE_BITS{1'b0}}, 1'b1};
       end
 
       if (retire) begin
-        head <= head + 5'd1;
+        queue_head <= queue_head + {{QUEUE_BITS{1'b0}}, 1'b1};
       end
     end
   end
@@ -337,6 +374,6 @@ module gsu_csr_walker (
   assign col_error = row_error;
   assign col_lap = row_lap;
 
-  assign idle = (tail == head) && !col_active && !ptr_ar_valid && !col_ar_valid && !cap_valid;
+  assign idle = (tail == column_ptr) && !task_valid && !col_active && !ptr_ar_valid && !col_ar_valid && !cap_valid;
 
 endmodule

@@ -335,6 +335,7 @@ module gsu_slice_tb #(
   int              rsp_in_credits = 4;
   int              requests_sent = 0;
   int unsigned     sent_keys[$];
+  longint unsigned req_hold_end = 0;
 
   always @(posedge clk) begin
     req_out_credit <= 8'd0;
@@ -364,7 +365,7 @@ module gsu_slice_tb #(
         rsp_queue.push_back(rs);
       end
     end
-    if (req_credit_due.size() > 0 && req_credit_due[0] <= cycle) begin
+    if (req_credit_due.size() > 0 && req_credit_due[0] <= cycle && cycle >= req_hold_end) begin
       void'(req_credit_due.pop_front());
       req_out_credit <= 8'd1 << req_credit_dest.pop_front();
     end
@@ -464,6 +465,7 @@ module gsu_slice_tb #(
   initial begin
     int unsigned v;
     int unsigned first_seed;
+    int hold_seed;
     int unsigned error_node;
     int quiet;
     int unsigned lid_of_key [int unsigned];
@@ -513,6 +515,19 @@ module gsu_slice_tb #(
     for (int n = 0; n < 130; n++) begin
       seeds.push_back(find_node((n + 1) * 32'h0193_5a7d, 1'b0));
     end
+    // short nodes behind a request output stall, so that every node queue fills up
+    hold_seed = seeds.size();
+    for (int n = 0; n < 48; n++) begin
+      v = find_node(v + 2, n % 8 == 0);
+      add_node(v, $urandom_range(1, 16), first_seed);
+      seeds.push_back(v);
+    end
+    fork
+      begin
+        wait (seed_next > hold_seed);
+        req_hold_end = cycle + 1500;
+      end
+    join_none
 
     wait (seed_next == seeds.size());
 
