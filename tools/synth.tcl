@@ -23,6 +23,15 @@ foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
+# hardened blocks below this level, by their slow view where it exists
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  foreach block_lib $::env(SYNTH_BLOCK_LIBS) {
+    if {[file exists $block_lib]} {
+      read_liberty $block_lib
+    }
+  }
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -32,8 +41,8 @@ foreach macro $macros {
 flow_source $platform/setRC.tcl
 
 # weak cells crowd the pins; scan cells come in by swap after the floorplan
-# flops without a scan twin (Q output, set/reset) are barred
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# flops without a scan twin are barred; the asynchronous-clear flop stays for the reset synchronizer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
 # SLVT is leakier: a higher price keeps its share near a quarter of the cells
 set leak_price 0.04
@@ -47,7 +56,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$sources
+# hardened blocks whose RTL is among the sources stay instances
+set box_options {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  foreach box $::env(SYNTH_BLACKBOX) {
+    lappend box_options -blackbox $box
+  }
+}
+read_rtl -top $top {*}$box_options {*}$sources
 link_design $top
 
 # clock gates that the RTL places stay, enabled or not
