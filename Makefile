@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/slice.mk
 include flow/top.mk
+include tools/equiv.mk
 -include model/model.mk
 
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
@@ -41,4 +42,4 @@ early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
 	signoff run signoff/gsu_top.toml --early $(TOP_RESULTS)/1_synth.v
 
 clean:
-	rm -rf build/gsu_slice build/gsu_top build/bench build/unit build/ci
+	rm -rf build/gsu_slice build/gsu_top build/bench build/unit build/ci build/equiv
