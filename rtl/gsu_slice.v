@@ -208,9 +208,17 @@ module gsu_slice #(
   wire        req_fifo_valid;
   wire        req_ready;
   wire        req_pop;
+  wire        req_head_valid;
+  wire [55:0] req_head_data;
+  wire        req_bypass;
 
   assign req_fifo_valid = (req_wr != req_rd);
-  assign req_pop = req_fifo_valid && req_ready;
+
+  // an empty fifo passes the pin register straight to the remap, which keeps the round trip at 7 cycles
+  assign req_head_valid = req_fifo_valid || req_in_valid_q;
+  assign req_head_data = req_fifo_valid ? req_fifo[req_rd[1:0]] : req_in_data_q;
+  assign req_bypass = !req_fifo_valid && req_in_valid_q && req_ready;
+  assign req_pop = req_head_valid && req_ready;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -221,11 +229,11 @@ module gsu_slice #(
         req_fifo[k] <= 56'd0;
       end
     end else begin
-      if (req_in_valid_q) begin
+      if (req_in_valid_q && !req_bypass) begin
         req_fifo[req_wr[1:0]] <= req_in_data_q;
         req_wr <= req_wr + 3'd1;
       end
-      if (req_pop) begin
+      if (req_fifo_valid && req_ready) begin
         req_rd <= req_rd + 3'd1;
       end
       xbar_req_in_credit <= req_pop;
@@ -299,9 +307,9 @@ module gsu_slice #(
     .seed_ready  (seed_ready),
     .seed_id     (seed_fifo[seed_rd[1:0]][31:0]),
     .seed_pos    (seed_fifo[seed_rd[1:0]][47:32]),
-    .req_valid   (req_fifo_valid),
+    .req_valid   (req_head_valid),
     .req_ready   (req_ready),
-    .req_data    (req_fifo[req_rd[1:0]]),
+    .req_data    (req_head_data),
     .rsp_valid   (rsp_valid),
     .rsp_ready   (rsp_ready),
     .rsp_dest    (rsp_dest),
