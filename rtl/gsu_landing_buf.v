@@ -50,12 +50,15 @@ module gsu_landing_buf #(
   integer             m;
 
   // beat write
-  wire beat_feature;
-  wire beat_expected;
-  wire write;
+  wire       beat_feature;
+  wire [7:0] beat_feature_row;
+  wire       beat_expected;
+  wire       write;
 
+  // column rows never index the feature state, so no read falls past its end
   assign beat_feature = (beat_row < 8'd224);
-  assign beat_expected = beat_feature ? pending[beat_row] : col_awaiting[beat_row[4:0]];
+  assign beat_feature_row = beat_feature ? beat_row : 8'd0;
+  assign beat_expected = beat_feature ? pending[beat_feature_row] : col_awaiting[beat_row[4:0]];
   assign write = beat_valid && beat_expected;
   assign beat_unexpected = beat_valid && !beat_expected;
 
@@ -67,7 +70,11 @@ module gsu_landing_buf #(
   wire       feat_ar_free;
   wire       take;
 
-  assign sweep_free = !pending[sweep] && !full[sweep];
+  wire [7:0] sweep_row;
+
+  // the sweep and the drain pick stay below 224; the guards only make that visible to the tools
+  assign sweep_row = (sweep < 8'd224) ? sweep : 8'd0;
+  assign sweep_free = !pending[sweep_row] && !full[sweep_row];
   assign feat_ar_free = !feat_ar_valid || feat_ar_ready;
   assign fetch_ready = candidate_valid && feat_ar_free;
   assign take = fetch_valid && fetch_ready;
@@ -175,8 +182,8 @@ module gsu_landing_buf #(
         tag[candidate_row] <= fetch_lid;
       end
       if (write && beat_feature) begin
-        pending[beat_row] <= 1'b0;
-        full[beat_row] <= 1'b1;
+        pending[beat_feature_row] <= 1'b0;
+        full[beat_feature_row] <= 1'b1;
       end
       if (drain_go) begin
         full[pick_row] <= 1'b0;
@@ -202,7 +209,7 @@ module gsu_landing_buf #(
 
       drain_valid <= drain_go;
       if (drain_go) begin
-        drain_lid <= tag[pick_row];
+        drain_lid <= tag[(pick_row < 8'd224) ? pick_row : 8'd0];
       end
     end
   end

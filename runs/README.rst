@@ -1,0 +1,34 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS and TNS are setup at SS in ns, hold is the
+worst hold slack at SS and FF in ns, overflow is the global router's, DRC the router's marker count and
+area the standard-cell area in um2. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - slice-1
+     - gsu_slice
+     - c8e7c70
+     - GDS
+     - +0.025
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 7,050 (placed)
+     - slice-pin-channels.rst
+
+Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst.
