@@ -4,7 +4,7 @@ EQUIV_THREADS ?= 4
 SLICE_EQUIV := $(EQUIV_RESULTS)/$(SLICE)
 TOP_EQUIV := $(EQUIV_RESULTS)/$(TOP)
 
-.PHONY: slice-equiv top-equiv
+.PHONY: slice-equiv top-equiv top-equiv-early
 
 # the placed slice as the layout holds it: scan flops stitched, buffers and resized cells of repair
 $(SLICE_EQUIV)/place.v: $(SLICE_RESULTS)/place.odb flow/common/netlist.tcl
@@ -22,5 +22,12 @@ slice-equiv: $(SLICE_EQUIV)/place.v $(SLICE_RESULTS)/1_synth.v tools/equiv.sh
 top-equiv: $(TOP_RESULTS)/1_synth.v tools/equiv.sh
 	tools/equiv.sh --top $(TOP) --out $(TOP_EQUIV) --netlist $(TOP_RESULTS)/1_synth.v \
 		--hint $(TOP_RESULTS)/synth_stages --lib $(SLICE_LIB) --blackbox $(TOP_BLACKBOX) \
+		--clock clk --clock hclk --option 'control_rule: off' --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) \
+		$(TOP_RTL)
+
+# the early top netlist of CI, whose slices are black boxes without a view
+top-equiv-early: $(TOP_EARLY_NETLIST) tools/equiv.sh
+	tools/equiv.sh --top $(TOP) --out $(TOP_EQUIV)-early --netlist $(TOP_EARLY_NETLIST) \
+		--hint $(TOP_RESULTS)/early/synth_stages --blackbox $(TOP_BLACKBOX) \
 		--clock clk --clock hclk --option 'control_rule: off' --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) \
 		$(TOP_RTL)
