@@ -43,3 +43,16 @@ early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
 
 clean:
 	rm -rf build/gsu_slice build/gsu_top build/bench build/unit build/ci build/equiv
+
+# project checks of targets that sign-off does not measure
+.PHONY: slice-vt-check top-vt-check xcheck
+
+slice-vt-check: $(SLICE_RESULTS)/place.odb
+	python3 scripts/vt_share.py $(SLICE_RESULTS)/place.def
+
+top-vt-check: $(TOP_RESULTS)/place.odb
+	python3 scripts/vt_share.py $(TOP_RESULTS)/place.def
+
+# four-state runs in which no output may be unknown once reset has acted
+xcheck:
+	$(call run_bench,tb/gsu_tb.f,gsu_tb,build/xcheck,basic reset_core reset_fabric)

@@ -48,7 +48,8 @@ from which it leaves on the feature stream.
      - packs records from the eight slices into beats of eight
    * - ``gsu_feat_merge``
      - top
-     - two-level merge (north and south slice of a column, then the columns), one row a cycle
+     - one row register per slice, then a two-level merge (north and south slice of a column, then the
+       columns) into the output register, one row a cycle
    * - ``gsu_regs``
      - top
      - AHB-Lite registers in ``hclk``, configuration copy to ``clk``, status back
@@ -153,15 +154,30 @@ the spine if placed timing asks for them. A re-probe after a full set is a colli
 counts as contention, as does a wait in a crosspoint queue.
 
 A plain 8x8 crossbar with input FIFOs saturates near 62% of its ports under uniform traffic, which is 4.9
-inserts a cycle for the unit. The crosspoint queues remove head-of-line blocking, so the output ports, and
-not the crossbar, limit the rate.
+inserts a cycle for the unit. The crosspoint queues remove head-of-line blocking, and the crossbar's unit
+bench measures 0.83 of each output port under uniform load. The queues store only what their position
+does not give: the source slice and the slice bits of the local IDs are restored from the queue index on
+the way out, so a request queue entry holds 50 bits of the 56-bit request and a response entry 20 of 26.
+
+The top sends each slice one feature credit, since the landing buffer already holds the rows. One slice
+alone therefore delivers about 0.2 rows a cycle, and the output reaches one row a cycle when at least
+five slices hold rows, which the bench's balanced burst measures.
 
 Walker and landing buffer
 -------------------------
 
 The memory model of the bench answers a read between 100 and 160 cycles after its address. A slice that
 sustains 0.625 inserts a cycle with a fanout of 16 finishes a node about every 26 cycles, and every node
-needs two dependent reads, so the walker keeps up to 16 nodes in flight.
+needs two dependent reads of up to 160 cycles each, so about 12 nodes must be in flight. The walker holds
+nodes in two stages. A ring of 16 entries takes nodes from the remap and keeps them while their row
+pointer reads are outstanding; the ring index is the entry field of the read ID. Once a node's pointers
+are known and its column reads start, it moves to a hand-off queue of 16 entries, from which the
+contexts take nodes in order. A single ring of 16 for both stages held each node for two latencies and
+limited the unit to about 4.9 inserts a cycle.
+
+Each context hands its finished reservoir to a send stage and starts the next node at once, so scanning
+and sending overlap. With two contexts a slice needs about 18 cycles for a node of degree and fanout 16.
+The choice of two contexts, and the measurements behind it, are recorded with the runs.
 
 The landing buffer has 256 rows of 64 bytes. Rows 224 to 255 are the column pool, and column beats never
 take more. The walker reserves column rows strictly in the order in which nodes enter the contexts, so a
@@ -238,14 +254,19 @@ Slice
      - 5,618 um2
    * - four ``fakeram7_128x64`` (16.72 x 21.6 um)
      - 1,445 um2
-   * - standard cells, 24,000 at about 0.12 um2
+   * - standard cells as planned, 24,000 at about 0.12 um2
      - about 2,900 um2
+   * - standard cells placed, first synthesis (38,200 cells, 10,700 registers, scan and repair added)
+     - about 7,050 um2
    * - core at 53% utilization
-     - (7,063 + 2,900) / 0.53 = 18,800 um2
-   * - outline at 1.8:1
-     - about 184 x 102 um
+     - (7,063 + 7,050) / 0.53 = 26,600 um2
+   * - outline at 1.8:1, on the site and row grid
+     - 220.48 x 122.31 um (4,083 sites, 453 rows)
 
-The size is recomputed from each synthesis. The long lower edge faces the spine and carries every signal
+The plan's outline of about 184 x 102 um assumed 24,000 cells. The first synthesis gave 38,200, mostly
+because of the landing buffer's row tags and state, the walker's node ring, two 512-bit scan registers
+and reservoirs, and the 512-bit pin registers of ``r_`` and ``feat_``, so the outline was recomputed from
+it. The size is recomputed from each synthesis. The long lower edge faces the spine and carries every signal
 pin, on M3 and M5. The four feature SRAMs stand along the far long edge in two mirrored pairs with their
 pin channels facing the logic. The remap SRAMs and the remap logic sit next to the ``xbar_req_in`` pins,
 so the probe's compare is close to both the SRAM outputs and the response register. Signals use M1 to M5.
