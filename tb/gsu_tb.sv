@@ -217,6 +217,13 @@ module gsu_tb;
   u32 seed_q[$];
   bit seed_last_q[$];
   int seed_delay_q[$];
+  u32 timed_id[$];
+  longint timed_due[$];
+  bit timed_head;
+  int beat_trial[u32];
+  u32 trial_seed[$];
+  int trial_delay[$];
+  int trials_fired;
   bit seed_fire;
   bit seed_forbid;
   longint rst_rise_cycle;
@@ -277,6 +284,8 @@ module gsu_tb;
     feat_stall = 0;
     seed_fire = 0;
     seed_forbid = 0;
+    timed_head = 0;
+    trials_fired = 0;
     measure_burst = 0;
     burst_rows = 0;
     ring_peak = 0;
@@ -361,6 +370,7 @@ module gsu_tb;
       end
       rst_low_cycles++;
       s_seed_tvalid = 0;
+      timed_head = 0;
       s_seed_tlast = 0;
       seed_fire = 0;
       edge_stall = 0;
@@ -379,6 +389,14 @@ module gsu_tb;
         s_seed_tlast = 0;
       end
       seed_fire = 0;
+      column_beat(m0_axi_rvalid, m0_axi_rid, m0_axi_rdata);
+      column_beat(m1_axi_rvalid, m1_axi_rid, m1_axi_rdata);
+      if (!s_seed_tvalid && timed_id.size() > 0 && timed_due[0] <= cycle) begin
+        s_seed_tvalid = 1;
+        s_seed_tdata = timed_id[0];
+        s_seed_tlast = 0;
+        timed_head = 1;
+      end
       if (!s_seed_tvalid && seed_q.size() > 0) begin
         if (seed_delay_q[0] > 0)
           seed_delay_q[0]--;
@@ -403,9 +421,15 @@ module gsu_tb;
           if (s_seed_tlast)
             sb = null;
         end
-        void'(seed_q.pop_front());
-        void'(seed_last_q.pop_front());
-        void'(seed_delay_q.pop_front());
+        if (timed_head) begin
+          void'(timed_id.pop_front());
+          void'(timed_due.pop_front());
+          timed_head = 0;
+        end else begin
+          void'(seed_q.pop_front());
+          void'(seed_last_q.pop_front());
+          void'(seed_delay_q.pop_front());
+        end
       end
 
       // edge stream
@@ -436,6 +460,28 @@ module gsu_tb;
       feat_last_held = m_feat_tlast;
     end
   end
+
+  // a column beat that holds a trial's marker neighbor releases the trial's seed a set time later
+  function automatic void column_beat(logic valid, logic [11:0] id, logic [511:0] data);
+    if (valid !== 1'b1 || id[9:8] != 2'b00 || id[7:0] < 8'd224 || beat_trial.num() == 0)
+      return;
+    for (int k = 0; k < 16; k++) begin
+      u32 w;
+      int j;
+      int at;
+      w = data[32*k +: 32];
+      if (!beat_trial.exists(w))
+        continue;
+      j = beat_trial[w];
+      beat_trial.delete(w);
+      trials_fired++;
+      at = timed_due.size();
+      while (at > int'(timed_head) && timed_due[at - 1] > cycle + trial_delay[j])
+        at--;
+      timed_id.insert(at, trial_seed[j]);
+      timed_due.insert(at, cycle + trial_delay[j]);
+    end
+  endfunction
 
   // one message per output, with the cycles it was seen
   int x_seen[32];
@@ -945,6 +991,41 @@ module gsu_tb;
     if (rows < 32)
       fail($sformatf("single-slice burst held only %0d rows", rows));
     $display("FIGURE feature_rows_single_slice_per_cycle %0.2f", single_rate);
+    landing_overcommit(20, 15, 1500);
+  endtask
+
+  // more new nodes in slice 0 than it has feature rows, m_feat held until every row is taken
+  // the nodes are neighbors of seeds homed elsewhere, since seeds of slice 0 are paced by its walker
+  task automatic landing_overcommit(input int seeds, input int per_seed, input int hold);
+    gsu_graph g;
+    gsu_batch b;
+    bit taken[u32];
+    int place[int];
+    u32_q s;
+    int nodes;
+    g = new;
+    for (int i = 0; i < seeds; i++)
+      s.push_back(g.gen_id[g.add_node(fresh_id(8'hFE, taken, place))]);
+    for (int i = 0; i < seeds; i++)
+      for (int k = 0; k < per_seed; k++)
+        g.add_edge(i, g.add_node(fresh_id(8'h01, taken, place, 2)));
+    g.build();
+    nodes = g.n;
+    graph = g;
+    mem_graph = g;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    feat_hold = 1;
+    b = new_batch("landing buffer overcommitted");
+    queue_seeds(s, 0, 1);
+    while (b.first_cycle < 0 || cycle - b.first_cycle < longint'(hold))
+      @(posedge clk);
+    if (b.flid.size() != 0)
+      fail("landing buffer overcommitted: feature rows left while tready was low");
+    feat_hold = 0;
+    wait_batch(b, 50000);
+    close_batch(b);
+    if (b.flid.size() != nodes)
+      fail($sformatf("landing buffer overcommitted: %0d rows for %0d nodes", b.flid.size(), nodes));
   endtask
 
   task automatic t_peak();
@@ -1063,6 +1144,107 @@ module gsu_tb;
     set_config(c);
     wait_batch(b2, 100000);
     close_batch(b2);
+
+    // enabled and idle, no batch may start while hresetn is held
+    @(negedge hclk);
+    hresetn = 0;
+    clk_wait(40);
+    seed_forbid = 1;
+    queue_seeds(pick_seeds(graph, 12, 0), 0, 1);
+    clk_wait(2000);
+    @(negedge hclk);
+    hresetn = 1;
+    clk_wait(400);
+    if (seed_q.size() != 12)
+      fail($sformatf("%0d seeds taken while hresetn was held or after its release", 12 - seed_q.size()));
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a long hresetn");
+    program_bases();
+    c = make_cfg(1, 1, 5, 5, rng.word());
+    cur_cfg = c.copy();
+    seed_forbid = 0;
+    b2 = new_batch("enabled after a long fabric reset");
+    set_config(c);
+    wait_batch(b2, 100000);
+    close_batch(b2);
+  endtask
+
+  // a fresh ID whose home slice is in the mask and whose probe-0 set has room
+  function automatic u32 fresh_id(bit [7:0] slices, ref bit taken[u32], ref int place[int], input int ways = 1);
+    forever begin
+      u32 id;
+      bit [10:0] h;
+      id = rng.word();
+      h = home_hash(id);
+      if (slices[h[2:0]] && !taken.exists(id) && (!place.exists(int'(h)) || place[int'(h)] < ways)) begin
+        taken[id] = 1;
+        if (place.exists(int'(h)))
+          place[int'(h)]++;
+        else
+          place[int'(h)] = 1;
+        return id;
+      end
+    end
+  endfunction
+
+  // each expander sends a burst to slice 2 ending in a new node and a marker node, and the new
+  // node's seed follows the marker's column beat at a swept delay, so some seeds meet the
+  // neighbor's write still buffered in the remap while the edge stream stalls their records
+  task automatic fresh_neighbor_seeds(input int trials, input int delay0, input int spacing, input int fillers);
+    gsu_graph g;
+    gsu_batch b;
+    bit taken[u32];
+    int place[int];
+    int filler[$];
+    int expander[$];
+    int base;
+    u32 closing;
+    g = new;
+    base = g.gen_id.size();
+    g.random_nodes(rng, 64, 32'h5EED_F000);
+    foreach (g.gen_id[i])
+      taken[g.gen_id[i]] = 1;
+    for (int k = 0; k < fillers; k++)
+      filler.push_back(g.add_node(fresh_id(8'h04, taken, place)));
+    beat_trial.delete();
+    trial_seed.delete();
+    trial_delay.delete();
+    trials_fired = 0;
+    for (int j = 0; j < trials; j++) begin
+      int x;
+      int u;
+      int w;
+      x = g.add_node(fresh_id(8'hFB, taken, place));
+      expander.push_back(x);
+      u = g.add_node(fresh_id(8'h04, taken, place));
+      w = g.add_node(fresh_id(8'h04, taken, place));
+      foreach (filler[k])
+        g.add_edge(x, filler[k]);
+      g.add_edge(x, u);
+      g.add_edge(x, w);
+      g.random_edges(rng, u, u, 3, 3, base, base + 63);
+      beat_trial[g.gen_id[w]] = j;
+      trial_seed.push_back(g.gen_id[u]);
+      trial_delay.push_back(delay0 + j);
+    end
+    g.build();
+    graph = g;
+    mem_graph = g;
+    set_config(make_cfg(0, 0, 16, 16, rng.word()));
+    b = new_batch("seeds on fresh neighbors");
+    foreach (filler[k])
+      queue_seed(g.gen_id[filler[k]], 0, 0);
+    for (int j = 0; j < trials; j++)
+      queue_seed(g.gen_id[expander[j]], spacing, 0);
+    while (trials_fired < trials || timed_id.size() > 0 || seed_q.size() > 0) begin
+      @(posedge clk);
+      if (cycle - b.first_cycle > 50000 && b.first_cycle > 0)
+        die($sformatf("fresh neighbor seeds: %0d of %0d trials fired", trials_fired, trials));
+    end
+    closing = g.gen_id[filler[0]];
+    queue_seed(closing, 20, 1);
+    wait_batch(b, 100000);
+    close_batch(b);
+    beat_trial.delete();
   endtask
 
   task automatic t_backpressure();
@@ -1085,6 +1267,10 @@ module gsu_tb;
     run_batch("features off, slow receiver", pick_seeds(graph, 20, 0), 30, 200000);
     edge_ready_pct = 100;
     arready_low_pct = 0;
+
+    edge_ready_pct = 20;
+    fresh_neighbor_seeds(96, 0, 60, 10);
+    edge_ready_pct = 100;
   endtask
 
   task automatic t_errors();
