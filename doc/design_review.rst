@@ -152,3 +152,23 @@ Own review
      - The sustained figure is taken with features off, as planned. Feature rows still leave at one a
        cycle once they are buffered.
      - ``test=sustained``, ``test=feature_burst``
+   * - D3
+     - The reference model of the table filled 4,096 slots with 2,048 random IDs: with a probe limit of
+       eight, 47% of batches dropped an insert, against the stated overflow under 1%.
+     - high
+     - The probe limit is twenty (0.05% of 2,000 batches, 0.12% of 10,000).
+     - the table reference model; the remap unit bench (forty keys fill a probe sequence)
+   * - D4
+     - The pipeline model, built from the plan as written, overflowed a two-entry write buffer with the
+       inserts A/0, B/1, B/0, A/0, A/0 to one pair in consecutive cycles, since the plan names no stall
+       for a full buffer.
+     - medium
+     - The remap admits an insert only while its pair's buffer and the inserts in flight to that pair
+       leave room, and repeats a re-probe that lands on a full buffer.
+     - the remap pipeline model (with a full-buffer stall); the remap unit bench (random contended sets)
+   * - D5
+     - A credit returns five cycles after it is spent, so one pair of source and home slice carries at
+       most two messages in five cycles, and three responses in a row to one source stall the home.
+     - low
+     - None: uniform traffic spreads over eight destinations, and the sustained run meets its target.
+     - the crossbar model; ``test=sustained``

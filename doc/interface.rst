@@ -278,7 +278,7 @@ Hash and draw
 The home hash of an ID ``x`` is ``h = a ^ rotr(a, 7) ^ rotr(a, 17)`` with
 ``a = x ^ rotr(x, 13) ^ rotr(x, 23)``. The home slice is ``h[2:0]``, the first pair ``p0 = h[3]`` and
 the first set ``s0 = h[10:4]``. Probe ``k`` (from 0) reads pair ``p0 ^ k[0]`` and set
-``(s0 + (k >> 1)) mod 128``. After eight probes without a match or a free way, the insert is dropped.
+``(s0 + (k >> 1)) mod 128``. After twenty probes without a match or a free way, the insert is dropped.
 
 The draw for the neighbor with index ``i`` (from 0, 24 bits) of node ``v`` at hop ``h`` with the batch
 seed ``S`` is ``r = (c ^ rotr(c, 11) ^ rotr(c, 24))[15:0]``, with ``c = b ^ rotr(b, 5) ^ rotr(b, 16)``

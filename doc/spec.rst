@@ -307,10 +307,31 @@ is shared as 1.8% at the top and 0.6% in the slice. For the analysis each ``fake
 Capacity
 --------
 
-With uniform hashing a batch of 2,048 distinct nodes puts about 256 nodes into each slice's 512 slots,
-and the chance that a set and its next probes are all full is small. The reference model of the table
-measures the overflow rate for each probe limit, and the limit of eight probes keeps it under 1% at 2,048
-nodes. Larger batches are accepted, and inserts that find no slot are dropped and reported.
+With uniform hashing a batch of 2,048 distinct nodes puts about 256 nodes into each slice's 512 slots.
+The reference model of the table fills all 4,096 slots with random batches and counts the batches in
+which some insert finds no slot within the probe limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe limit
+     - 8
+     - 12
+     - 16
+     - 20
+     - 24
+   * - batches of 2,048 nodes that overflow
+     - 47.3%
+     - 5.4%
+     - 0.7%
+     - 0.05%
+     - 0
+
+The figures are from 2,000 batches (seed 1). A second run of 10,000 batches gave 0.12% at a limit of
+20. The plan's first limit of eight probes overflowed about half the batches, so the limit is twenty,
+which keeps 2,048 nodes well under 1%. About 12% of inserts need a re-probe, each of which adds three
+cycles to the round trip and counts as contention. Larger batches are accepted, and inserts that find no
+slot are dropped and reported (11% of batches at 2,560 nodes, 94% at 3,072).
 
 Budgets
 -------

@@ -37,7 +37,8 @@ module gsu_remap (
   output wire        overflow
 );
 
-  localparam [2:0] LAST_PROBE = 3'd7;
+  // twenty probes keep a batch of 2,048 nodes under 1% overflow (reference model of the table)
+  localparam [4:0] LAST_PROBE = 5'd19;
 
   // re-probe register
   reg        reprobe_valid;
@@ -45,7 +46,7 @@ module gsu_remap (
   reg [31:0] reprobe_key;
   reg        reprobe_pair;
   reg [6:0]  reprobe_set;
-  reg [2:0]  reprobe_probe;
+  reg [4:0]  reprobe_probe;
   reg [15:0] reprobe_tag;
 
   // stage p1
@@ -55,7 +56,7 @@ module gsu_remap (
   reg [31:0] s1_key;
   reg        s1_pair;
   reg [6:0]  s1_set;
-  reg [2:0]  s1_probe;
+  reg [4:0]  s1_probe;
   reg [15:0] s1_tag;
 
   // stage p2
@@ -65,7 +66,7 @@ module gsu_remap (
   reg [31:0] s2_key;
   reg        s2_pair;
   reg [6:0]  s2_set;
-  reg [2:0]  s2_probe;
+  reg [4:0]  s2_probe;
   reg [15:0] s2_tag;
   reg [1:0]  s2_ram_valid;
   reg [1:0]  s2_ram_match;
@@ -152,7 +153,7 @@ module gsu_remap (
   reg  [31:0] sel_key;
   reg         sel_pair;
   reg  [6:0]  sel_set;
-  reg  [2:0]  sel_probe;
+  reg  [4:0]  sel_probe;
   reg  [15:0] sel_tag;
 
   assign clear_busy    = clearing | clear_pending;
@@ -199,7 +200,7 @@ module gsu_remap (
       sel_key   = req_data[31:0];
       sel_pair  = req_data[39];
       sel_set   = req_data[38:32];
-      sel_probe = 3'd0;
+      sel_probe = 5'd0;
       sel_tag   = req_data[55:40];
     end else if (pick_seed) begin
       sel_seed  = 1'b1;
@@ -207,7 +208,7 @@ module gsu_remap (
       sel_key   = seed_id;
       sel_pair  = seed_hash[3];
       sel_set   = seed_hash[10:4];
-      sel_probe = 3'd0;
+      sel_probe = 5'd0;
       sel_tag   = seed_pos;
     end else begin
       sel_seed  = 1'b0;
@@ -215,7 +216,7 @@ module gsu_remap (
       sel_key   = 32'd0;
       sel_pair  = walk_ptr[0];
       sel_set   = walk_ptr[7:1];
-      sel_probe = 3'd0;
+      sel_probe = 5'd0;
       sel_tag   = 16'd0;
     end
   end
@@ -460,7 +461,7 @@ module gsu_remap (
       reprobe_key   <= s2_key;
       reprobe_pair  <= s2_pair ^ ~replay;
       reprobe_set   <= s2_set + {6'd0, s2_probe[0] & ~replay};
-      reprobe_probe <= s2_probe + {2'b00, ~replay};
+      reprobe_probe <= s2_probe + {4'b0000, ~replay};
       reprobe_tag   <= s2_tag;
     end
   end

@@ -1,7 +1,6 @@
 module gsu_reset_sync (
   input  wire clk,
   input  wire rst_n_in,
-  input  wire test_mode,
   output wire rst_n_out
 );
 
@@ -18,7 +17,6 @@ module gsu_reset_sync (
     end
   end
 
-  // scan controls the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out = stage2;
 
 endmodule

@@ -75,6 +75,7 @@ module gsu_top (
   reg          core_rst_stage_n;
   reg  [8:0]   core_rst_n;
   wire         top_rst_n;
+  wire [7:0]   slice_rst_n;
 
   // configuration and control
   wire         reg_valid;
@@ -178,7 +179,6 @@ module gsu_top (
   gsu_reset_sync u_clk_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (clk_rst_sync_n)
   );
 
@@ -192,7 +192,10 @@ module gsu_top (
     end
   end
 
-  assign top_rst_n = core_rst_n[8];
+  // scan takes the reset straight from the pin; the bypass sits after the registers so that the raw
+  // reset reaches no register's data in functional mode
+  assign slice_rst_n = test_mode ? {8{rst_n}} : core_rst_n[7:0];
+  assign top_rst_n = test_mode ? rst_n : core_rst_n[8];
 
   assign scan_out[79:64] = 16'd0;
 
@@ -440,7 +443,7 @@ module gsu_top (
   // slices
   gsu_slice u_slice_0 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[0]),
+    .rst_n               (slice_rst_n[0]),
     .slice_id            (3'd0),
     .scan_en             (scan_en),
     .scan_in             (scan_in[7:0]),
@@ -502,7 +505,7 @@ module gsu_top (
 
   gsu_slice u_slice_1 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[1]),
+    .rst_n               (slice_rst_n[1]),
     .slice_id            (3'd1),
     .scan_en             (scan_en),
     .scan_in             (scan_in[15:8]),
@@ -564,7 +567,7 @@ module gsu_top (
 
   gsu_slice u_slice_2 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[2]),
+    .rst_n               (slice_rst_n[2]),
     .slice_id            (3'd2),
     .scan_en             (scan_en),
     .scan_in             (scan_in[23:16]),
@@ -626,7 +629,7 @@ module gsu_top (
 
   gsu_slice u_slice_3 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[3]),
+    .rst_n               (slice_rst_n[3]),
     .slice_id            (3'd3),
     .scan_en             (scan_en),
     .scan_in             (scan_in[31:24]),
@@ -688,7 +691,7 @@ module gsu_top (
 
   gsu_slice u_slice_4 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[4]),
+    .rst_n               (slice_rst_n[4]),
     .slice_id            (3'd4),
     .scan_en             (scan_en),
     .scan_in             (scan_in[39:32]),
@@ -750,7 +753,7 @@ module gsu_top (
 
   gsu_slice u_slice_5 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[5]),
+    .rst_n               (slice_rst_n[5]),
     .slice_id            (3'd5),
     .scan_en             (scan_en),
     .scan_in             (scan_in[47:40]),
@@ -812,7 +815,7 @@ module gsu_top (
 
   gsu_slice u_slice_6 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[6]),
+    .rst_n               (slice_rst_n[6]),
     .slice_id            (3'd6),
     .scan_en             (scan_en),
     .scan_in             (scan_in[55:48]),
@@ -874,7 +877,7 @@ module gsu_top (
 
   gsu_slice u_slice_7 (
     .clk                 (clk),
-    .rst_n               (core_rst_n[7]),
+    .rst_n               (slice_rst_n[7]),
     .slice_id            (3'd7),
     .scan_en             (scan_en),
     .scan_in             (scan_in[63:56]),

@@ -3,8 +3,8 @@ design = "designs/gsu_slice.json"
 
 [files]
 synth = "build/gsu_slice/1_synth.v"
-def = "build/gsu_slice/6_final.def"
-gds = "build/gsu_slice/6_final.gds"
+def = "build/gsu_slice/final.def"
+gds = "build/gsu_slice/final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -27,3 +27,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["slice_id*", "cfg_*", "ctl_*", "sts_*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["seed_*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["ar_*", "r_*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["xbar_*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["edge_*", "feat_*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 3.0]
+output_ns = [0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_rowptr_base[0]", "cfg_rowptr_base[1]", "cfg_rowptr_base[2]"]
+reason = "row pointers are 8-byte words, so the interface takes the base's low three bits as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["r_resp[0]"]
+reason = "SLVERR and DECERR are reported alike, and OKAY and EXOKAY differ only in bit 0"

@@ -1317,7 +1317,7 @@ module gsu_tb;
     wait_batch(b, 100000);
     close_batch(b, 0, 1);
 
-    // overflow from 24 nodes with one home hash
+    // overflow from 48 nodes with one home hash, more than the 40 slots of their probe sequence
     graph = new;
     graph.random_nodes(rng, 300, 32'h0F10_0000);
     graph.random_edges(rng, 0, 299, 0, 12, 0, 299);
@@ -1325,7 +1325,7 @@ module gsu_tb;
     first_collider = 300;
     foreach (graph.gen_id[i])
       taken[graph.gen_id[i]] = 1;
-    while (graph.gen_id.size() < 324) begin
+    while (graph.gen_id.size() < 348) begin
       u32 id;
       id = rng.word();
       if (home_hash(id) == target && !taken.exists(id)) begin
@@ -1334,16 +1334,16 @@ module gsu_tb;
       end
     end
     z = graph.add_node(scramble(32'hC011_1DE5));
-    for (int i = 318; i < 324; i++)
+    for (int i = 342; i < 348; i++)
       graph.add_edge(z, i);
     graph.build();
     mem_graph = graph;
     set_config(make_cfg(1, 0, 16, 16, rng.word()));
     b = new_batch("overflow");
     s = pick_seeds(graph, 6, 1);
-    for (int i = first_collider; i < 324; i++)
+    for (int i = first_collider; i < 348; i++)
       s.push_back(graph.gen_id[i]);
-    s.push_back(graph.gen_id[323]);
+    s.push_back(graph.gen_id[347]);
     s.push_back(graph.gen_id[z]);
     queue_seeds(s, 0, 1);
     wait_batch(b, 100000);

@@ -69,7 +69,7 @@ package gsu_tb_pkg;
     h = home_hash(id);
     l = lid[11:0];
     d = l[7:1] - h[10:4];
-    return (l[11:9] == h[2:0]) && (d < 4);
+    return (l[11:9] == h[2:0]) && (d < 10);
   endfunction
 
   function automatic int probe_lid(u32 id, int k);
@@ -898,14 +898,14 @@ package gsu_tb_pkg;
         if (!g2l.exists(u)) begin
           int full;
           full = 0;
-          for (int k = 0; k < 8; k++) begin
+          for (int k = 0; k < 20; k++) begin
             if (l2g.exists(probe_lid(u, k)))
               full++;
             if (l2g.exists(probe_lid(u, k) | 1))
               full++;
           end
-          if (full < 16)
-            err($sformatf("node %08h got no local ID, but only %0d of its 16 slots are taken", u, full));
+          if (full < 40)
+            err($sformatf("node %08h got no local ID, but only %0d of its 40 slots are taken", u, full));
         end
 
       // one feature read per stored node

@@ -245,7 +245,7 @@ module gsu_remap_tb;
     pair = (lid >> 8) & 1;
     set = (lid >> 1) & 127;
     found = 0;
-    for (k = 0; k < 8; k++) begin
+    for (k = 0; k < 20; k++) begin
       if (pair == (key_pair[key] ^ (k & 1)) && set == ((key_set[key] + (k >> 1)) % 128))
         found = 1;
     end
@@ -629,33 +629,33 @@ module gsu_remap_tb;
     check(tag_lid[tags[4]] == lid_of(0, 21, 0), "fifth key next set");
     end_test("same set back to back, set full, re-probe");
 
-    // sixteen keys fill the whole probe sequence, wrapping past set 127
-    begin_test("overflow after 8 probes");
+    // forty keys fill the whole probe sequence, wrapping past set 127 into sets 0 to 2
+    begin_test("overflow after 20 probes");
     tags.delete();
-    for (int k = 0; k < 17; k++)
-      tags.push_back(send_req(32'hD000_0000 + k, 1, 126, 1, 6, (k == 0) ? 3 : 0));
-    wait_drained(400);
+    for (int k = 0; k < 41; k++)
+      tags.push_back(send_req(32'hD000_0000 + k, 1, 121, 1, 6, (k == 0) ? 3 : 0));
+    wait_drained(2000);
     lids.delete();
-    for (int k = 0; k < 16; k++) begin
-      check(tag_drop[tags[k]] == 0, $sformatf("key %0d of 16 dropped", k));
+    for (int k = 0; k < 40; k++) begin
+      check(tag_drop[tags[k]] == 0, $sformatf("key %0d of 40 dropped", k));
       lids.push_back(tag_lid[tags[k]]);
     end
     n = 0;
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 20; k++)
       for (int w = 0; w < 2; w++)
         foreach (lids[j])
-          if (lids[j] == lid_of(1 ^ (k & 1), (126 + k / 2) % 128, w))
+          if (lids[j] == lid_of(1 ^ (k & 1), (121 + k / 2) % 128, w))
             n++;
-    check(n == 16, $sformatf("%0d of 16 slots on the probe sequence", n));
-    check(tag_drop[tags[16]] == 1 && tag_lid[tags[16]] == 0, "seventeenth key dropped");
+    check(n == 40, $sformatf("%0d of 40 slots on the probe sequence", n));
+    check(tag_drop[tags[40]] == 1 && tag_lid[tags[40]] == 0, "forty-first key dropped");
     check(overflow_pulses == 1, $sformatf("%0d overflow pulses", overflow_pulses));
-    check(!fetch_count.exists(32'hD000_0010), "fetch for a dropped key");
-    t0 = send_req(32'hD000_0003, 1, 126, 1, 6, 2);
-    t1 = send_req(32'hD000_0010, 1, 126, 1, 6, 0);
+    check(!fetch_count.exists(32'hD000_0028), "fetch for a dropped key");
+    t0 = send_req(32'hD000_0003, 1, 121, 1, 6, 2);
+    t1 = send_req(32'hD000_0028, 1, 121, 1, 6, 0);
     wait_drained(200);
     check(tag_lid[t0] == tag_lid[tags[3]] && tag_drop[t0] == 0, "hit in a full region");
     check(tag_drop[t1] == 1 && overflow_pulses == 2, "second drop");
-    end_test("overflow after 8 probes");
+    end_test("overflow after 20 probes");
 
     // levels and node pushes
     begin_test("level lowering and node pushes");
@@ -731,14 +731,14 @@ module gsu_remap_tb;
     check(tag_lid[t1] == tag_lid[t0] && !fetch_count.exists(key), "no fetch on a later hit");
     end_test("fetch only on a miss with feat_en");
 
-    // a seed whose eight probes are full
+    // a seed whose twenty probes are full
     begin_test("seed record with dropped flag");
     cursor = 32'h7700_0000;
     key = pick_key(32'h7700_0000, 40, 40, cursor);
     h = hash11(key);
-    for (int k = 0; k < 16; k++)
+    for (int k = 0; k < 40; k++)
       void'(send_req(32'hE000_0000 + k, int'(h[3]), 40, 1, 2, 0));
-    wait_drained(400);
+    wait_drained(2000);
     n = overflow_pulses;
     p0 = send_seed(key, 0);
     wait_drained(200);
