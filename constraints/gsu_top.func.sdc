@@ -82,10 +82,18 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# Both resets assert asynchronously and are released through gsu_reset_sync. The zero input delay
-# only ties each to its clock; the bound replaces the setup check and no hold check is made.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+# fabric reset, released synchronously to hclk by the bus like the AHB inputs
+set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# hresetn also enters the clk domain through the alive synchronizer of the configuration crossing.
+# This bound counts from the hclk edge, so the port's path gets one clk period beyond its input delay.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+
+# The core reset asserts asynchronously and is released through gsu_reset_sync. The zero input
+# delay only ties it to clk, at the port's own edge and not the tree's mean arrival, because the
+# scan bypass after the distribution registers leaves timing arcs from the pin to every register
+# that test_mode cuts only logically. The bound replaces the setup check and no hold check is made.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]

@@ -56,3 +56,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# rst_n asserts asynchronously and is held inactive while the chains shift. As in functional
+# mode, the bound replaces the setup check and no hold or removal check is made.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,12 +1,15 @@
 SLICE := gsu_slice
 SLICE_RESULTS := build/$(SLICE)
-SLICE_RTL ?= $(wildcard rtl/*.v)
+# the slice's own modules, so that edits of the top level leave it alone
+SLICE_MODULES := gsu_slice gsu_clock_gate gsu_csr_walker gsu_hash gsu_landing_buf gsu_remap gsu_remap_node_fifo \
+	gsu_remap_wbuf gsu_sampler gsu_sampler_context gsu_sram_128x64 gsu_sram_256x128
+SLICE_RTL ?= $(patsubst %,rtl/%.v,$(SLICE_MODULES))
 SLICE_SDC := constraints/$(SLICE).func.sdc
 SLICE_STAGES := floorplan pdn place cts route finish
 
 slice_env = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_RESULTS) FLOW_DIR=flow SDC_FILE=$(SLICE_SDC)
 
-.PHONY: slice-synth $(addprefix slice-,$(SLICE_STAGES)) slice-check slice-picture
+.PHONY: slice-synth $(addprefix slice-,$(SLICE_STAGES)) slice-views slice-check slice-picture
 
 slice-synth: $(SLICE_RESULTS)/1_synth.v
 slice-floorplan: $(SLICE_RESULTS)/floorplan.odb
@@ -23,7 +26,7 @@ $(SLICE_RESULTS)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 $(SLICE_RESULTS)/floorplan.odb: $(SLICE_RESULTS)/1_synth.v flow/common/scan_swap.tcl
 $(SLICE_RESULTS)/pdn.odb: $(SLICE_RESULTS)/floorplan.odb
 $(SLICE_RESULTS)/place.odb: $(SLICE_RESULTS)/pdn.odb flow/common/scan_stitch.tcl $(SLICE_SDC)
-$(SLICE_RESULTS)/cts.odb: $(SLICE_RESULTS)/place.odb $(SLICE_SDC)
+$(SLICE_RESULTS)/cts.odb: $(SLICE_RESULTS)/place.odb flow/common/scan_stitch.tcl $(SLICE_SDC)
 $(SLICE_RESULTS)/route.odb: $(SLICE_RESULTS)/cts.odb $(SLICE_SDC)
 $(SLICE_RESULTS)/final.odb: $(SLICE_RESULTS)/route.odb
 
@@ -50,6 +53,20 @@ $(SLICE_RESULTS)/final.gds: $(SLICE_RESULTS)/final.odb $(SLICE_RESULTS)/klayout.
 		-rd tech_file=$(SLICE_RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_RESULTS)/gds.log 2>&1 \
 		|| { tail -20 $(SLICE_RESULTS)/gds.log; exit 1; }
 	mv $(@:.gds=.part.gds) $@
+
+# hand-off views for the top level: abstract, routed netlist and parasitics, then a
+# Liberty view for each corner in a session of its own
+SLICE_CORNERS := slow typical fast
+SLICE_LIBS := $(foreach corner,$(SLICE_CORNERS),$(SLICE_RESULTS)/$(SLICE)_$(corner).lib)
+
+slice-views: $(SLICE_RESULTS)/$(SLICE).lef $(SLICE_LIBS)
+
+$(SLICE_RESULTS)/$(SLICE).lef $(SLICE_RESULTS)/final.v $(SLICE_RESULTS)/final.spef &: $(SLICE_RESULTS)/final.odb \
+		flow/slice/abstract.tcl flow/common/libraries.tcl
+	$(slice_env) $(call pnr,flow/slice/abstract.tcl,$(SLICE_RESULTS)/abstract.log)
+
+$(SLICE_RESULTS)/$(SLICE)_%.lib: $(SLICE_RESULTS)/final.spef flow/slice/views.tcl $(SLICE_SDC)
+	$(slice_env) VIEW_CORNER=$* $(call pnr,flow/slice/views.tcl,$(SLICE_RESULTS)/views_$*.log)
 
 slice-check: $(SLICE_RESULTS)/place.odb
 	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/place.def

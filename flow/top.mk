@@ -1,14 +1,19 @@
 TOP := gsu_top
 TOP_RESULTS := build/$(TOP)
-TOP_RTL ?= $(filter-out rtl/gsu_slice.v,$(wildcard rtl/*.v))
+# the slice's RTL stays among the sources and is kept a black box
+TOP_RTL ?= $(wildcard rtl/*.v)
+TOP_BLACKBOX := gsu_slice
 TOP_SDC := constraints/$(TOP).func.sdc
 TOP_NETLIST ?= $(TOP_RESULTS)/1_synth.v
-TOP_STAGES := floorplan bumps pdn place cts route
+TOP_EARLY_NETLIST := $(TOP_RESULTS)/early/1_synth.v
+TOP_STAGES := floorplan bumps pdn place cts route eco
 
-# the slice's abstract and timing views, as its flow writes them
-SLICE_LEF ?= build/gsu_slice/gsu_slice.lef
-SLICE_LIB ?= build/gsu_slice/gsu_slice_slow.lib
-SLICE_FAST_LIB ?= build/gsu_slice/gsu_slice_fast.lib
+# The slice's abstract and timing views as its flow delivers them. The absolute paths match none
+# of the slice's own rules, so that a top target never remakes the slice.
+SLICE_LEF ?= $(abspath build/gsu_slice/gsu_slice.lef)
+SLICE_LIB ?= $(abspath build/gsu_slice/gsu_slice_slow.lib)
+SLICE_FAST_LIB ?= $(abspath build/gsu_slice/gsu_slice_fast.lib)
+SLICE_GDS ?= $(abspath build/gsu_slice/final.gds)
 
 PLACE_DENSITY ?= 0.6
 
@@ -24,20 +29,34 @@ top_env = DESIGN=$(TOP) RESULTS_DIR=$(TOP_RESULTS) FLOW_DIR=flow SDC_FILE=$(TOP_
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) PLACE_DENSITY=$(PLACE_DENSITY) \
 	BUMP_PITCH=$(BUMP_PITCH) BUMP_SIZE=$(BUMP_SIZE) SLICE_MW=$(SLICE_PEAK_MW) TOP_MW=$(TOP_PEAK_MW) SUPPLY_V=$(SUPPLY_V)
 
-.PHONY: top-synth $(addprefix top-,$(TOP_STAGES)) top-ir top-check top-picture
+.PHONY: top-synth top-synth-early top-early $(addprefix top-,$(TOP_STAGES)) top-finish top-ir top-check top-picture \
+	top-bump-sources
 
 top-synth: $(TOP_NETLIST)
+top-synth-early: $(TOP_EARLY_NETLIST)
 top-floorplan: $(TOP_RESULTS)/floorplan.odb
 top-bumps: $(TOP_RESULTS)/bumps.odb
 top-pdn: $(TOP_RESULTS)/pdn.odb
 top-place: $(TOP_RESULTS)/place.odb
 top-cts: $(TOP_RESULTS)/cts.odb
 top-route: $(TOP_RESULTS)/route.odb
+top-eco: $(TOP_RESULTS)/eco.odb
+top-finish: $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final.v
 
-# the slices stay instances of their hardened view
+# the slices stay instances of their hardened view, timed by its slow Liberty
+$(TOP_RESULTS)/1_synth.v: export SYNTH_BLACKBOX = $(TOP_BLACKBOX)
 $(TOP_RESULTS)/1_synth.v: export SYNTH_BLOCK_LIBS = $(SLICE_LIB)
 $(TOP_RESULTS)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LIB)
 	$(call synthesize,$(TOP),$(TOP_RESULTS),$(TOP_SDC),$(TOP_RTL))
+
+# without the slice's views, for the constraint checks that need no layout of the slice
+$(TOP_EARLY_NETLIST): export SYNTH_BLACKBOX = $(TOP_BLACKBOX)
+$(TOP_EARLY_NETLIST): export SYNTH_BLOCK_LIBS =
+$(TOP_EARLY_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,$(TOP),$(TOP_RESULTS)/early,$(TOP_SDC),$(TOP_RTL))
+
+top-early: $(TOP_EARLY_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_NETLIST)
 
 $(TOP_RESULTS)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) flow/top/floorplan.tcl flow/top/views.tcl \
 		flow/common/libraries.tcl
@@ -59,13 +78,55 @@ $(TOP_RESULTS)/cts.odb: $(TOP_RESULTS)/place.odb flow/top/cts.tcl
 $(TOP_RESULTS)/route.odb: $(TOP_RESULTS)/cts.odb flow/top/route.tcl
 	$(top_env) $(call pnr,flow/top/route.tcl,$(TOP_RESULTS)/route.log)
 
-# static drop of the placed design at the planned peak powers, fed at the bumps
-top-ir: $(TOP_RESULTS)/place.odb flow/top/ir.tcl
-	$(top_env) IR_STAGE=place $(call pnr,flow/top/ir.tcl,$(TOP_RESULTS)/ir.log)
+# repairs on the extracted wires of both modes, then incremental routing
+$(TOP_RESULTS)/eco.odb: $(TOP_RESULTS)/route.odb flow/top/eco.tcl $(TOP_SDC) constraints/$(TOP).shift.sdc
+	$(top_env) $(call pnr,flow/top/eco.tcl,$(TOP_RESULTS)/eco.log)
+
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TOP_RESULTS)/eco.odb flow/top/finish.tcl
+	$(top_env) $(call pnr,flow/top/finish.tcl,$(TOP_RESULTS)/finish.log)
+
+# The kit's layer table with the LEFs at absolute paths, since KLayout looks for them beside the DEF.
+# It would also read every LEF in the DEF's folder, the bumps' a second time.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(addprefix $(TOP_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram_256x128.lef) \
+	$(SLICE_LEF) $(abspath $(TOP_RESULTS)/bump.lef)
+TOP_CELL_GDS := $(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds)
+
+$(TOP_RESULTS)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(lef)</lef-files>)|' \
+		-e 's|<lefdef>|&<read-lef-with-def>false</read-lef-with-def>|' $< > $@
+
+# the slice's stream without its own copies of the kit's cells and vias, which would be drawn twice
+$(TOP_RESULTS)/slice.gds: $(SLICE_GDS) scripts/block_gds.py
+	python3 scripts/block_gds.py --block gsu_slice $(addprefix --library ,$(TOP_CELL_GDS)) \
+		--keep fakeram7_128x64 --keep fakeram_256x128 --out $@ $<
+
+# the memories inside the slices and the bumps have no drawn view and stay empty cells
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/klayout.lyt $(TOP_RESULTS)/slice.gds
+	GDS_ALLOW_EMPTY='fakeram.*|BUMP_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_RESULTS)/final.def \
+		-rd in_files="$(TOP_CELL_GDS) $(TOP_RESULTS)/slice.gds" -rd seal_file= -rd layer_map= -rd out_file=$(@:.gds=.part.gds) \
+		-rd tech_file=$(TOP_RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESULTS)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_RESULTS)/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+# supply feed points for sign-off's drop analysis, on the M9 straps under the bumps
+SIGNOFF_BUMPS := signoff/$(TOP).bumps.toml
+top-bump-sources: $(SIGNOFF_BUMPS)
+$(SIGNOFF_BUMPS): $(TOP_RESULTS)/pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py --bumps $(TOP_RESULTS)/bumps.tsv --def $(TOP_RESULTS)/pdn.def \
+		--bump-size $(BUMP_SIZE) --out $@
+
+# static drop at the planned peak powers, fed at the bumps
+IR_STAGE ?= place
+top-ir: $(TOP_RESULTS)/$(IR_STAGE).odb $(SIGNOFF_BUMPS) flow/top/ir.tcl
+	$(top_env) IR_STAGE=$(IR_STAGE) BUMP_SOURCES=$(SIGNOFF_BUMPS) $(call pnr,flow/top/ir.tcl,$(TOP_RESULTS)/ir_$(IR_STAGE).log)
 
 top-check: $(TOP_RESULTS)/place.odb
 	python3 scripts/check_top_floorplan.py --lef $(SLICE_LEF) --lef $(TOP_RESULTS)/bump.lef --pitch $(BUMP_PITCH) \
 		$(TOP_RESULTS)/place.def
 
-top-picture: $(TOP_RESULTS)/place.odb
-	$(top_env) STAGE=place $(call layout_picture,flow/top/image.tcl,$(TOP_RESULTS)/picture.log)
+PICTURE_STAGE ?= place
+top-picture: $(TOP_RESULTS)/$(PICTURE_STAGE).odb
+	$(top_env) STAGE=$(PICTURE_STAGE) $(call layout_picture,flow/top/image.tcl,$(TOP_RESULTS)/picture.log)

@@ -3,14 +3,15 @@ set lib_dir $platform/lib/NLDM
 set macro_masters {fakeram7_128x64 fakeram_256x128}
 
 # SS (slow) alone up to placement, FF (fast) beside it from the clock tree on, in the
-# flavors that synthesis uses; the memories have a typical view only
+# flavors that synthesis uses; TT (typical) for the hand-off views alone; the memories
+# have a typical view only
 proc read_libraries {corners} {
   global lib_dir macro_masters
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     set files {}
     foreach flavor {LVT SLVT} {
       lappend files $lib_dir/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
@@ -46,6 +47,29 @@ proc read_physical_views {} {
 # weak cells crowd the pins, and flops without a scan twin stay out
 proc set_cell_choice {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+}
+
+# Hold repair pads with the kit's delay cells, which its bar on weak cells covers too, and
+# may size the cells at the inputs down to them: an HB1 left on a 60 um wire from the read
+# bus pins broke setup by 115 ps after routing. Those cells are held while it runs.
+proc repair_hold {margin} {
+  set held {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+    foreach pin [[$port getNet] getITerms] {
+      set inst [$pin getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $margin
+  set_cell_choice
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }
 
 # extra options that the place-and-route program in use knows beyond OpenROAD's

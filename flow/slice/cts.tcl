@@ -13,13 +13,20 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   {*}[options_for clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 
+set scan_by_leaf 1
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
 # port budgets now count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# the chains now run leaf by leaf, and some hops lengthen a QN net past the slew limit
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+
+# at FF an HB4 gives 30 ps of hold for the area of a BUFx4, which gives 16
+repair_hold 10
 detailed_placement
 check_placement
 

@@ -101,6 +101,17 @@ foreach gap [dict keys $gaps] {
   puts "keep-out over a narrow gap: [lmap value $gap {expr {double($value) / $dbu}}]"
 }
 
+# The rails on the outline lose their vias, which would stand out of the die, and the lower
+# one also lies under the signal pins. The rows along both edges are taken out, so that no
+# cell hangs on a rail fed only from its ends.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y == [$core yMin] || $y + $row_height == [$core yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2
 

@@ -71,6 +71,9 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# every input that switches meets a buffer first, as sign-off asks of a block's ports
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 detailed_placement
 estimate_parasitics -placement
 # scan_en is held by case analysis, and repairs would leave every SE pin on one net

@@ -13,8 +13,9 @@ set_global_routing_layer_adjustment M2-M5 0.25
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
 
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -5,6 +5,7 @@ read_lef $::env(SLICE_LEF)
 read_verilog $::env(NETLIST)
 link_design gsu_top
 read_sdc $::env(SDC_FILE)
+apply_tool_settings
 
 # geometry, all in um; slice size from its abstract
 set slice_master [[ord::get_db] findMaster gsu_slice]
@@ -66,6 +67,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setPlacementStatus FIRM
 }
 
+source $::env(FLOW_DIR)/top/scan_swap.tcl
+
 set block [ord::get_db_block]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -116,8 +119,18 @@ set_io_pin_constraint -pin_names [get_ports {m1_axi_*}] -region top:$ahb_right-$
 set_io_pin_constraint -pin_names [get_ports {ahb_* hclk hresetn}] -region top:$ahb_left-$ahb_right
 set_io_pin_constraint -pin_names [get_ports {s_seed_* m_edge_* m_feat_* clk rst_n}] \
   -region bottom:[expr {$centre - 150}]-[expr {$centre + 150}]
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_en test_mode}] -region bottom:$north_left-[expr {$centre - 150}]
-set_io_pin_constraint -pin_names [get_ports {scan_out*}] -region bottom:[expr {$centre + 150}]-$north_right
+
+# A slice's chains leave it at a weak driver: their ports lie below the slice's own column. The top's
+# chains are stitched after placement and take their ports by position.
+for {set index 0} {$index < 8} {incr index} {
+  set left [lindex $column_x [expr {$index / 2}]]
+  set bits [lmap bit {0 1 2 3 4 5 6 7} {expr {8 * $index + $bit}}]
+  set chain_ports [concat [lmap bit $bits {format {scan_in[%d]} $bit}] [lmap bit $bits {format {scan_out[%d]} $bit}]]
+  set_io_pin_constraint -pin_names [get_ports $chain_ports] -region bottom:$left-[expr {$left + $slice_width}]
+}
+set bits {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79}
+set chain_ports [concat [lmap bit $bits {format {scan_in[%d]} $bit}] [lmap bit $bits {format {scan_out[%d]} $bit}]]
+set_io_pin_constraint -pin_names [get_ports [concat {scan_en test_mode} $chain_ports]] -region bottom:$north_left-$north_right
 set_io_pin_constraint -pin_names [get_ports {ring_in*}] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [get_ports {ring_out*}] -region right:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [get_ports {ring_in*}] -group -order

@@ -44,22 +44,22 @@ if {[llength $cells] > [llength $taps]} {
   puts "top power over [llength $taps] taps"
 }
 
-# the feed points of the pdn stage, each a square of the M9 strap's width
+# the feed points that sign-off takes, each a square of the M9 strap's width
 set strap_width 1.6
+set in [open $::env(BUMP_SOURCES)]
+set feeds [read $in]
+close $in
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]
   set_pdnsim_net_voltage -net $net -voltage $volts
+  if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $feeds -> points]} {
+    error "no feed points of $net in $::env(BUMP_SOURCES)"
+  }
   set sources $build/$stage.$net.vsrc
   set out [open $sources w]
-  set in [open $build/power_sources.tsv]
-  gets $in
-  while {[gets $in line] >= 0} {
-    lassign [split $line \t] feed_net layer x y
-    if {$feed_net eq $net} {
-      puts $out "$x, $y, $strap_width, $volts"
-    }
+  foreach {-> x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $points] {
+    puts $out "$x, $y, $strap_width, $volts"
   }
-  close $in
   close $out
   analyze_power_grid -net $net -vsrc $sources -voltage_file $build/$stage.$net.voltage.csv
 }

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top/views.tcl
 read_top_libraries {slow fast}
 read_db $::env(RESULTS_DIR)/cts.odb
+apply_tool_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -13,11 +14,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $::env(RESULTS_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
 
-# long spine nets come out slower once extracted: keep a margin on the slew limit
+# With a 20% margin, long spine nets still came out up to 18% over the slew limit once extracted.
+# The scan_en tree is built at placement, and only repaired here with its case analysis lifted.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 35 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 2
 detailed_placement
 global_route -end_incremental
 report_tns

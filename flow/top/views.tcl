@@ -12,3 +12,10 @@ proc read_top_libraries {corners} {
     read_liberty -corner $corner $::env($view)
   }
 }
+
+# settings of the place-and-route program in use beyond OpenROAD's, from its options file
+proc apply_tool_settings {} {
+  foreach command [options_for design_settings] {
+    uplevel #0 $command
+  }
+}

@@ -1,0 +1,136 @@
+source $::env(FLOW_DIR)/top/views.tcl
+read_top_libraries {slow fast}
+read_db $::env(RESULTS_DIR)/route.odb
+apply_tool_settings
+source $platform/setRC.tcl
+set_cell_choice
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set results $::env(RESULTS_DIR)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+proc time_routed {} {
+  global platform results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/eco.spef
+}
+
+# the SDC's output loads are timed right only once the parasitics are read after them
+proc read_parasitics {} {
+  global results
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco.spef
+  }
+}
+
+# Reading one mode's SDC over the other switches clocks, case analysis and port delays. The
+# functional bounds on crossings and resets stay behind in shift mode, so its setup is left to
+# sign-off; its hold is timed as in a session of its own.
+proc read_mode {mode} {
+  read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+  set_propagated_clock [all_clocks]
+}
+
+proc report_mode {mode label} {
+  read_mode $mode
+  read_parasitics
+  foreach corner {slow fast} {
+    set setup [expr {$mode eq "func" ? [format "setup %.1f ps, " [worst_slack -max -corner $corner]] : ""}]
+    puts [format "%s %s %s: %shold %.1f ps" $label $mode $corner $setup [worst_slack -min -corner $corner]]
+  }
+  puts [format "%s %s limits: %d slew, %d capacitance, %d fanout" $label $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc needs_repair {} {
+  set missed 0
+  foreach mode {func shift} {
+    read_mode $mode
+    foreach corner {slow fast} {
+      if {[worst_slack -min -corner $corner] < 0} {
+        set missed 1
+      }
+    }
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
+      set missed 1
+    }
+  }
+  read_mode func
+  if {[worst_slack -max -corner slow] < 0} {
+    set missed 1
+  }
+  return $missed
+}
+
+# each net's pins and places, to find the nets that the repairs touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  lsort $pins
+}
+
+time_routed
+report_mode func routed
+report_mode shift routed
+
+if {![needs_repair]} {
+  puts "eco: nothing to repair"
+  save_stage eco
+  return
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# limits first, with scan_en free so that its tree is repaired too
+read_mode func
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+
+# hold in each mode, at both corners
+repair_hold 2
+read_mode shift
+repair_hold 2
+read_mode func
+detailed_placement
+check_placement
+
+# the wires of nets whose pins changed or moved are routed anew
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route"
+
+global_route -end_incremental
+detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# saved ahead of extraction, which drops the router's patches
+save_stage eco
+
+time_routed
+report_mode func repaired
+report_mode shift repaired
+read_mode func
+read_parasitics
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $results/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_limits.txt
