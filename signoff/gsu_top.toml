@@ -17,10 +17,12 @@ lib = { slow = "build/gsu_slice/gsu_slice_slow.lib", typical = "build/gsu_slice/
 [[macro]]
 name = "BUMP_VDD"
 lef = "build/gsu_top/bump.lef"
+model = ["tb/models/BUMP_VDD.v"]
 
 [[macro]]
 name = "BUMP_VSS"
 lef = "build/gsu_top/bump.lef"
+model = ["tb/models/BUMP_VSS.v"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,0 +1,2 @@
+module BUMP_VDD;
+endmodule

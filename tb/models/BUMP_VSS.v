@@ -1,0 +1,2 @@
+module BUMP_VSS;
+endmodule
