@@ -130,3 +130,7 @@ top-check: $(TOP_RESULTS)/place.odb
 PICTURE_STAGE ?= place
 top-picture: $(TOP_RESULTS)/$(PICTURE_STAGE).odb
 	$(top_env) STAGE=$(PICTURE_STAGE) $(call layout_picture,flow/top/image.tcl,$(TOP_RESULTS)/picture.log)
+
+# the picture of the README, from the placed top
+doc/layout.png: $(TOP_RESULTS)/place.odb flow/top/doc_image.tcl
+	$(top_env) STAGE=place IMAGE=$@ $(call layout_picture,flow/top/doc_image.tcl,$(TOP_RESULTS)/doc_image.log)
