@@ -77,58 +77,63 @@ time_routed
 report_mode func routed
 report_mode shift routed
 
-if {![needs_repair]} {
+# A round's repairs and rerouting can leave a long net slower than before, so rounds go on while
+# anything misses, up to a few.
+set rounds 3
+for {set round 1} {$round <= $rounds && [needs_repair]} {incr round} {
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [net_pins $net]
+  }
+
+  global_route -start_incremental
+
+  # limits first, with scan_en free so that its tree is repaired too
+  read_mode func
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup
+
+  # hold in each mode, at both corners
+  repair_hold 2
+  read_mode shift
+  repair_hold 2
+  read_mode func
+  detailed_placement
+  check_placement
+
+  # the wires of nets whose pins changed or moved are routed anew
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "eco round $round: $touched nets to route"
+
+  global_route -end_incremental
+  detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+  # written ahead of extraction, which drops the router's patches
+  save_stage eco
+
+  time_routed
+  report_mode func "round $round"
+  report_mode shift "round $round"
+}
+
+if {$round == 1} {
   puts "eco: nothing to repair"
   save_stage eco
-  return
 }
 
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
-
-# limits first, with scan_en free so that its tree is repaired too
-read_mode func
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-
-# hold in each mode, at both corners
-repair_hold 2
-read_mode shift
-repair_hold 2
-read_mode func
-detailed_placement
-check_placement
-
-# the wires of nets whose pins changed or moved are routed anew
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "eco: $touched nets to route"
-
-global_route -end_incremental
-detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-
-# saved ahead of extraction, which drops the router's patches
-save_stage eco
-
-time_routed
-report_mode func repaired
-report_mode shift repaired
 read_mode func
 read_parasitics
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/eco_paths.txt
