@@ -37,6 +37,23 @@ signoff-top: top-finish
 
 signoff: signoff-slice signoff-top
 
+# views for chip integration
+HANDOFF := build/handoff
+
+handoff: slice-views top-finish
+	mkdir -p $(HANDOFF)
+	cp $(SLICE_RESULTS)/final.gds $(HANDOFF)/gsu_slice.gds
+	cp $(SLICE_RESULTS)/$(SLICE).lef $(HANDOFF)/gsu_slice.lef
+	cp $(SLICE_LIBS) $(HANDOFF)/
+	cp $(SLICE_RESULTS)/final.v $(HANDOFF)/gsu_slice.v
+	cp $(SLICE_RESULTS)/final.spef $(HANDOFF)/gsu_slice.spef
+	python3 scripts/pin_order.py $(SLICE_RESULTS)/$(SLICE).lef --macro $(SLICE) > $(HANDOFF)/gsu_slice.pins
+	cp $(TOP_RESULTS)/final.gds $(HANDOFF)/gsu_top.gds
+	cp $(TOP_RESULTS)/final.v $(HANDOFF)/gsu_top.v
+	cp $(TOP_RESULTS)/eco.spef $(HANDOFF)/gsu_top.spef
+	cp constraints/gsu_slice.func.sdc constraints/gsu_slice.shift.sdc constraints/gsu_top.func.sdc \
+		constraints/gsu_top.shift.sdc $(HANDOFF)/
+
 early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
 	signoff run signoff/gsu_slice.toml --early $(SLICE_RESULTS)/place.def
 	signoff run signoff/gsu_top.toml --early $(TOP_RESULTS)/1_synth.v
