@@ -370,3 +370,9 @@ Budgets
    * - cells
      - slice 24,000, top 17,000 (estimates; 25,000 to 35,000 expected at the top)
      - first synthesis
+
+RTL freeze
+----------
+
+The RTL of commit 95f6332 is frozen. A later change needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with the runs.

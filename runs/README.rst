@@ -3,7 +3,8 @@ Runs
 
 One row per run that reached a stage worth recording. WNS and TNS are setup at SS in ns, hold is the
 worst hold slack at SS and FF in ns, overflow is the global router's, DRC the router's marker count and
-area the standard-cell area in um2. Each row names its record.
+area the standard-cell area in um2. Each row names its record. The figures are the router's own
+timing after extraction unless the record says they come from the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -30,5 +31,17 @@ area the standard-cell area in um2. Each row names its record.
      - 0
      - 7,050 (placed)
      - slice-pin-channels.rst
+   * - top-1
+     - gsu_top
+     - 0407e8c
+     - GDS
+     - +0.018
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 19,286 (placed spine)
+     - top-crosstalk-repair.rst
 
-Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst.
+Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
+sustained-throughput.rst.
