@@ -270,6 +270,13 @@ it. The size is recomputed from each synthesis. The long lower edge faces the sp
 pin, on M3 and M5. The four feature SRAMs stand along the far long edge in two mirrored pairs with their
 pin channels facing the logic. The remap SRAMs and the remap logic sit next to the ``xbar_req_in`` pins,
 so the probe's compare is close to both the SRAM outputs and the response register. Signals use M1 to M5.
+
+.. image:: slice_layout.png
+   :width: 500
+
+The picture is the routed slice (made by flow/slice/doc_image.tcl): the landing buffer's four SRAMs
+along the upper edge in two mirrored pairs with their pin channels, the remap SRAMs in two columns at the
+right, and the signal pins along the lower edge.
 The grid uses M1 and M2 followpins and M5 and M6 straps, and the M6 straps are the slice's supply pins.
 
 Top

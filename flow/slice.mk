@@ -75,3 +75,7 @@ slice-picture: $(SLICE_RESULTS)/place.png
 
 $(SLICE_RESULTS)/%.png: $(SLICE_RESULTS)/%.odb flow/common/picture.tcl
 	$(slice_env) STAGE=$* $(call layout_picture,flow/common/picture.tcl,$(SLICE_RESULTS)/picture.log)
+
+# the slice's picture in the documents, from the routed slice
+doc/slice_layout.png: $(SLICE_RESULTS)/route.odb flow/slice/doc_image.tcl
+	$(slice_env) STAGE=route IMAGE=$@ $(call layout_picture,flow/slice/doc_image.tcl,$(SLICE_RESULTS)/doc_image.log)
