@@ -6,7 +6,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # functional mode: clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
-# The timing model counts a clock port's driving cell into every arc, so the hand-off
+# the timing model counts a clock port's driving cell into every arc, so the hand-off
 # views set timing_model and leave the drivers to the top level.
 if {![info exists ::timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -49,9 +49,9 @@ proc set_cell_choice {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 }
 
-# Hold repair pads with the kit's delay cells, which its bar on weak cells covers too, and
+# hold repair pads with the kit's delay cells, which its bar on weak cells covers too, and
 # may size the cells at the inputs down to them: an HB1 left on a 60 um wire from the read
-# bus pins broke setup by 115 ps after routing. Those cells are held while it runs.
+# bus pins broke setup by 115 ps after routing, so those cells are held while it runs.
 proc repair_hold {margin} {
   set held {}
   foreach port [[ord::get_db_block] getBTerms] {

@@ -3,7 +3,7 @@ set chain_count 8
 set chain_limit 1500
 set band_height 5400
 
-# Once the clock tree stands, the chains are stitched again leaf by leaf. A hop between two
+# once the clock tree stands, the chains are stitched again leaf by leaf; a hop between two
 # flops of one leaf keeps hold by itself, while one between leaves needs padding on about
 # a third of them, so a chain enters each leaf once.
 if {![info exists scan_by_leaf]} {
@@ -73,8 +73,8 @@ proc serpentine_order {entries band_height} {
   lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}
 }
 
-# A net that lost its last load goes, with the cells that drove only it: the RTL's tie on
-# scan_out and its buffers, or repair buffers of an earlier chain. A flop keeps its QN.
+# a net that lost its last load goes, with the cells that drove only it: the RTL's tie on
+# scan_out and its buffers, or repair buffers of an earlier chain; a flop keeps its QN
 proc release_net {net} {
   global released_nets
   while {$net ne "NULL" && ![info exists released_nets($net)]} {

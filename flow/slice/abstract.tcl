@@ -7,8 +7,8 @@ set lef $results/$::env(DESIGN).lef
 # abstract: pins as placed, supply pins on the M6 straps
 write_abstract_lef -bloat_occupied_layers $lef
 
-# The writer closes every layer in use, implants and M6 included, over a box that reaches
-# 23 nm past the outline above and below. The top level routes M6 between the straps and
+# the writer closes every layer in use, implants and M6 included, over a box that reaches
+# 23 nm past the outline above and below; the top level routes M6 between the straps and
 # meets the pins at the outline, so the obstruction is rewritten as the outline on M1 to M5.
 set block [ord::get_db_block]
 set die [$block getDieArea]

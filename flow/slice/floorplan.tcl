@@ -101,8 +101,8 @@ foreach gap [dict keys $gaps] {
   puts "keep-out over a narrow gap: [lmap value $gap {expr {double($value) / $dbu}}]"
 }
 
-# The rails on the outline lose their vias, which would stand out of the die, and the lower
-# one also lies under the signal pins. The rows along both edges are taken out, so that no
+# the rails on the outline lose their vias, which would stand out of the die, and the lower
+# one also lies under the signal pins; the rows along both edges are taken out, so that no
 # cell hangs on a rail fed only from its ends.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
