@@ -31,6 +31,17 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 7,050 (placed)
      - slice-pin-channels.rst
+   * - slice-2
+     - gsu_slice
+     - 0a86660
+     - GDS, sign-off timing, layout, logic, decks
+     - +0.017
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 8,191 (sign-off)
+     - slice-signoff-1.rst
    * - top-1
      - gsu_top
      - 0407e8c
