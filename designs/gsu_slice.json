@@ -42,6 +42,7 @@
   "bench": {
     "top": "gsu_tb",
     "files": [
+      "rtl/gsu_reset_bypass.v",
       "rtl/gsu_top.v",
       "tb/gsu_tb_pkg.sv",
       "tb/gsu_tb_mem.sv",

@@ -14,6 +14,7 @@
     "rtl/gsu_remap.v",
     "rtl/gsu_remap_node_fifo.v",
     "rtl/gsu_remap_wbuf.v",
+    "rtl/gsu_reset_bypass.v",
     "rtl/gsu_reset_sync.v",
     "rtl/gsu_ring.v",
     "rtl/gsu_ring_stage.v",

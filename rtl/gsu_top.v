@@ -194,8 +194,24 @@ module gsu_top (
 
   // scan takes the reset straight from the pin; the bypass sits after the registers so that the raw
   // reset reaches no register's data in functional mode
-  assign slice_rst_n = test_mode ? {8{rst_n}} : core_rst_n[7:0];
-  assign top_rst_n = test_mode ? rst_n : core_rst_n[8];
+  genvar reset_index;
+  generate
+    for (reset_index = 0; reset_index < 8; reset_index = reset_index + 1) begin : g_slice_reset
+      gsu_reset_bypass u_bypass (
+        .test_mode  (test_mode),
+        .scan_rst_n (rst_n),
+        .func_rst_n (core_rst_n[reset_index]),
+        .rst_n_out  (slice_rst_n[reset_index])
+      );
+    end
+  endgenerate
+
+  gsu_reset_bypass u_top_reset_bypass (
+    .test_mode  (test_mode),
+    .scan_rst_n (rst_n),
+    .func_rst_n (core_rst_n[8]),
+    .rst_n_out  (top_rst_n)
+  );
 
   assign scan_out[79:64] = 16'd0;
 

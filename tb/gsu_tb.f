@@ -12,6 +12,7 @@ rtl/gsu_regs.v
 rtl/gsu_remap.v
 rtl/gsu_remap_node_fifo.v
 rtl/gsu_remap_wbuf.v
+rtl/gsu_reset_bypass.v
 rtl/gsu_reset_sync.v
 rtl/gsu_ring.v
 rtl/gsu_ring_stage.v
@@ -27,6 +28,8 @@ rtl/gsu_xbar.v
 tb/models/fakeram7_128x64.v
 tb/models/fakeram_256x128.v
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/INVx1_ASAP7_75t_L.v
+tb/models/AO22x1_ASAP7_75t_L.v
 tb/gsu_tb_pkg.sv
 tb/gsu_tb_mem.sv
 tb/gsu_tb.sv
