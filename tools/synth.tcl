@@ -66,10 +66,14 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
 read_rtl -top $top {*}$box_options {*}$sources
 link_design $top
 
-# clock gates that the RTL places stay, enabled or not
+# clock gates and the test-mode reset selects that the RTL places stay as written
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+set selects [get_cells -hierarchical -quiet *u_select*]
+if {[llength $selects]} {
+  set_dont_touch $selects
 }
 
 read_sdc -read_dir /opt/signoff $sdc
