@@ -73,7 +73,7 @@ from which it leaves on the feature stream.
        lists, drain of feature rows
 
 SRAMs, clock gates and synchronizers are instantiated through wrappers (``gsu_sram_128x64``,
-``gsu_sram_256x128``, ``gsu_clock_gate``, ``gsu_sync``, ``gsu_reset_sync``).
+``gsu_sram_256x128``, ``gsu_clock_gate``, ``gsu_sync``, ``gsu_reset_sync``, ``gsu_reset_bypass``).
 
 Remap table
 -----------
@@ -223,6 +223,10 @@ against the slices' own insertion delay. Clock gates are instantiated for the re
 registers, the crosspoint queues and the feature staging registers, with the test enable tied to
 ``scan_en``. All core registers use a synchronous reset, since no ASAP7 scan flop has an asynchronous
 one. Only the reset synchronizers and the first stages of the data synchronizers are non-scan cells.
+In test mode the core reset comes straight from ``rst_n``. The select sits after the distribution
+registers and is an inverter and an AND-OR cell placed in the RTL, so that ``test_mode`` held at 0
+removes every arc from the pin to the core registers. Synthesis would otherwise build the mux with a
+consensus term, which keeps such an arc.
 
 The register file crosses to ``clk`` by a continuous toggle handshake. The ``hclk`` side copies the
 writable registers into holding registers and toggles a request whenever the previous copy has been
@@ -381,5 +385,8 @@ Budgets
 RTL freeze
 ----------
 
-The RTL of commit 95f6332 is frozen. A later change needs a reason from a sign-off report, a review
-finding or a failing test, and is recorded with the runs.
+The RTL of commit 927b5c0 is frozen. A later change needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with the runs. The first freeze was at 95f6332. The one
+change since then places the test-mode reset select as library cells, because the sign-off crossing
+search on the routed top found the pin's reset reaching 1,981 registers in functional mode through
+the consensus term of the synthesized mux.
