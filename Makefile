@@ -3,9 +3,11 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan_sim.mk
 include flow/slice.mk
 include flow/top.mk
 include tools/equiv.mk
+include flow/scan.mk
 -include model/model.mk
 
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
