@@ -9,6 +9,7 @@ include flow/top.mk
 include tools/equiv.mk
 include flow/scan.mk
 include flow/flat.mk
+include flow/flat_ir.mk
 -include model/model.mk
 
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
