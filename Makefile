@@ -10,6 +10,7 @@ include tools/equiv.mk
 include flow/scan.mk
 include flow/flat.mk
 include flow/flat_ir.mk
+include flow/clock.mk
 -include model/model.mk
 
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
