@@ -53,6 +53,28 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 19,286 (placed spine)
      - top-crosstalk-repair.rst
+   * - top-2
+     - gsu_top
+     - 024927a
+     - GDS, flat timing, flat IR, clock and scan reports
+     - +0.037
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 15,519 (after the ECO)
+     - flat-timing.rst, flat-ir.rst, clock-trees.rst, scan-shift.rst
+   * - slice-2 sign-off
+     - gsu_slice
+     - 024927a
+     - full sign-off, SIGNOFF PASS
+     - +0.017
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 8,191 (sign-off)
+     - slice-signoff-2.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst.
