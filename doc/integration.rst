@@ -24,13 +24,13 @@ slice ``gsu_slice``. ``make handoff`` collects the views into build/handoff:
 Placement and routing
 ---------------------
 
-The block is 937.5 x 361.8 um. The AXI4 read ports and the AHB-Lite port are on the north edge (port 0
+The block is 987.5 x 371.52 um. The AXI4 read ports and the AHB-Lite port are on the north edge (port 0
 over the west half, port 1 over the east half, AHB at the center), the seed and output streams and the
 scan ports on the south edge, ``ring_in`` on the west edge and ``ring_out`` on the east edge, at the
 height of the spine. Signals of the block use M2 to M7. M8, M9 and the Pad layer carry supply only, and
 the chip's routing above the block may use no layer below M8 over it.
 
-The slice is 220.48 x 122.31 um. Every signal pin is on its long lower edge, on M3 and M5, and its
+The slice is 229.01 x 127.17 um. Every signal pin is on its long lower edge, on M3 and M5, and its
 supply pins are its M6 straps. One abstract serves all eight instances. North slices are placed R0 and
 south slices MX, so every pin edge faces the spine.
 

@@ -262,15 +262,20 @@ Slice
      - about 2,900 um2
    * - standard cells placed, first synthesis (38,200 cells, 10,700 registers, scan and repair added)
      - about 7,050 um2
+   * - standard cells routed, frozen RTL (44,352 cells at synthesis, with scan, port buffers, clock
+       tree and repair)
+     - 8,191 um2
    * - core at 53% utilization
-     - (7,063 + 7,050) / 0.53 = 26,600 um2
+     - (7,063 + 8,191) / 0.53 = 28,800 um2
    * - outline at 1.8:1, on the site and row grid
-     - 220.48 x 122.31 um (4,083 sites, 453 rows)
+     - 229.01 x 127.17 um (4,241 sites, 471 rows)
 
 The plan's outline of about 184 x 102 um assumed 24,000 cells. The first synthesis gave 38,200, mostly
 because of the landing buffer's row tags and state, the walker's node ring, two 512-bit scan registers
 and reservoirs, and the 512-bit pin registers of ``r_`` and ``feat_``, so the outline was recomputed from
-it. The size is recomputed from each synthesis. The long lower edge faces the spine and carries every signal
+it. The first outline, 220.48 x 122.31 um from the first synthesis, reached 57.2% once routed, so the
+outline was recomputed from the routed cell area of the frozen RTL. The size is recomputed from each
+synthesis. The long lower edge faces the spine and carries every signal
 pin, on M3 and M5. The four feature SRAMs stand along the far long edge in two mirrored pairs with their
 pin channels facing the logic. The remap SRAMs and the remap logic sit next to the ``xbar_req_in`` pins,
 so the probe's compare is close to both the SRAM outputs and the response register. Signals use M1 to M5.

@@ -7,7 +7,12 @@ SLICE_RTL ?= $(patsubst %,rtl/%.v,$(SLICE_MODULES))
 SLICE_SDC := constraints/$(SLICE).func.sdc
 SLICE_STAGES := floorplan pdn place cts route finish
 
-slice_env = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_RESULTS) FLOW_DIR=flow SDC_FILE=$(SLICE_SDC)
+# outline at 53% of the routed cell and macro area: 4241 sites of 0.054 um by 471 rows of 0.27 um
+SLICE_WIDTH ?= 229.014
+SLICE_HEIGHT ?= 127.17
+
+slice_env = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_RESULTS) FLOW_DIR=flow SDC_FILE=$(SLICE_SDC) \
+	SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
 
 .PHONY: slice-synth $(addprefix slice-,$(SLICE_STAGES)) slice-views slice-check slice-picture
 

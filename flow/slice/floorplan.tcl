@@ -6,8 +6,8 @@ link_design $::env(DESIGN)
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# outline: 4083 sites by 453 rows, 220.482 x 122.31 um
-set outline {0 0 220.482 122.31}
+# outline in whole sites and rows, from the flow settings
+set outline [list 0 0 $::env(SLICE_WIDTH) $::env(SLICE_HEIGHT)]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 source $platform/openRoad/make_tracks.tcl
 
