@@ -57,7 +57,7 @@ proc needs_repair {} {
     }
   }
   read_mode func
-  if {[worst_slack -max -corner slow] < 0} {
+  if {[worst_slack -max -corner slow] < 10} {
     set missed 1
   }
   return $missed
@@ -94,7 +94,7 @@ for {set round 1} {$round <= $rounds && [needs_repair]} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup
+  repair_timing -setup -setup_margin 20
 
   # hold in each mode, at both corners
   repair_hold 2

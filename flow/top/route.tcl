@@ -20,7 +20,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 repair_hold 2
 detailed_placement
 global_route -end_incremental
