@@ -14,8 +14,8 @@ reference, which is not how the top is timed against the slice views. The script
 slice registers out while the SDC is read, and fails if a budget still counts from inside a slice.
 Without that step func SS read -5.3 ps on two scan outputs.
 
-Results on the routed top of RTL 927b5c0 and the routed slice of flow 0a86660, with the flow's own
-extraction (``build/flat_timing/summary.tsv``, slack in ps):
+Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
+37377f4, RTL 927b5c0, with the flow's own extraction (``build/flat_timing/summary.tsv``, slack in ps):
 
 .. list-table::
    :header-rows: 1
@@ -28,25 +28,25 @@ extraction (``build/flat_timing/summary.tsv``, slack in ps):
      - violators
    * - func
      - SS
-     - +32.6
-     - +21.5
-     - +22.8
+     - +16.8
+     - +21.7
+     - +30.7
      - 0
    * - func
      - FF
-     - +192.8
+     - +205.8
      - +6.2
      - +10.2
      - 0
    * - shift
      - SS
-     - +4,999.7
-     - +21.5
-     - +22.8
+     - +5,095.5
+     - +21.7
+     - +30.7
      - 0
    * - shift
      - FF
-     - +5,785.2
+     - +5,853.6
      - +6.2
      - +10.2
      - 0
@@ -55,15 +55,20 @@ Worst paths:
 
 .. code-block:: text
 
-   setup func SS  32.64  u_slice_2/r_data_q[371]/QN -> scan_out[17]
-   setup func SS  41.56  u_slice_2/u_walker.column_ptr[3]/QN -> u_slice_2/u_walker.col_left[17]/D
-   hold  func FF   6.23  u_xbar_rsp.held1[57]/QN -> u_xbar_rsp.held0[57]/SI
-   hold  func FF  10.23  u_slice_N/u_walker.queue_key[14][28]/QN -> u_slice_N/u_walker.queue_key[14][6]/SI
+   setup func SS  16.80  m_feat_tready -> u_feat_merge.m_feat_tuser[2]/D
+   setup func SS  34.37  u_slice_2/r_data_q[314]/QN -> scan_out[17]
+   hold  func FF   6.23  u_xbar_rsp.dst_credits[6][2]/QN -> u_xbar_rsp.dst_credits[6][0]/SI
+   hold  func FF   6.59  u_dispatch.cfg_rowptr_base[14]/QN -> u_dispatch.cfg_colidx_base[15]/SI
 
 Hold inside a slice reads the same flat as in a session of the slice alone on the same files
-(+10.2 ps at FF), and the paths that cross a slice's edge read +17.5 ps going in and +20.2 ps coming
-out at FF. With sign-off's extraction of the slice in place of the flow's, slice hold at FF read
-+9.7 ps. Each run takes about 35 s and 2.7 GB.
+(+10.2 ps at FF). The worst setup path is an input-port path at the top, timed against its 50% port
+budget. Each run takes about 30 s and 2.8 GB.
+
+The earlier layouts (slice 220.48 x 122.31 um of flow 0a86660, top of RTL 927b5c0 at 937.5 x
+361.8 um) read setup +32.6 ps at SS, hold +6.2 ps at FF and slice-internal hold +10.2 ps at FF. On
+them, paths that cross a slice's edge read +17.5 ps of hold going in and +20.2 ps coming out at FF,
+and with sign-off's extraction of the slice in place of the flow's, slice hold at FF read +9.7 ps.
+These two figures were not measured again on the present layouts.
 
 Open points: the flow's single extraction serves both corners. A session of the slice alone with its
 own functional SDC, written in the style of this script, read -4.4 ps of hold at FF on input-port

@@ -8,8 +8,9 @@ bits longer than the longest chain, and every ``scan_out`` bit is compared once 
 A break, a branch onto two scan pins, a chain that ends on the wrong output, a scan flop on no chain,
 a wrong clock, an unknown value or a missing result line fails the run.
 
-Run on the routed slice of flow 0a86660 and the routed top of RTL 927b5c0 (synthesis e24a1e3), with
-every slice instance simulated as the slice netlist:
+Run on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
+37377f4, RTL 927b5c0, with every slice instance simulated as the slice netlist. The earlier layouts
+of flow 0a86660 gave the same chains and the same result:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ every slice instance simulated as the slice netlist:
      - pass
 
 The top's own chains hold 21,275 scan flops. The eight flops left without scan are the reset
-synchronizers. The whole run takes about 25 s.
+synchronizers. The whole run takes about 20 s.
 
 The check failed, as it should, on broken copies of the netlists: one SI pin cut (the chain reaches
 no scan pin and 1,171 flops are on no chain), SI pins swapped between two chains (each ends on the
