@@ -75,6 +75,31 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 8,191 (sign-off)
      - slice-signoff-2.rst
+   * - slice-3
+     - gsu_slice
+     - 37377f4
+     - GDS and full sign-off, SIGNOFF PASS (229.01 x 127.17 um)
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - slice-signoff-3.rst
+   * - top-3
+     - gsu_top
+     - 37377f4
+     - GDS after one ECO round (987.5 x 371.52 um), flat timing, clock and scan reports
+     - +0.015
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 16,012 (after the ECO)
+     - flat-timing.rst, clock-trees.rst, scan-shift.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst.
+
+runs/signoff.csv is written by the sign-off command itself (``signoff run CONFIG --record``) and is
+not edited by hand. It holds the figures of the last full run of each level.
