@@ -24,17 +24,17 @@ step() {
 
 # the verdict line of a partial run must be PARTIAL or OPEN, and the command must exit 0
 signoff_step() {
-  local log=build/ci/$1.log
+  local log=build/ci/$1.log out=build/ci/$1.out
   shift
   mkdir -p build/ci
-  signoff run "$@" >"$log" 2>&1
+  signoff run "$@" --out "$out" >"$log" 2>&1
   local status=$?
   tail -25 "$log"
   [ $status -eq 0 ] && tail -1 "$log" | grep -Eq 'SIGNOFF (PARTIAL|OPEN|PASS)'
 }
 
 step lock signoff_step lock signoff/gsu_slice.toml --only lock
-step function signoff_step function signoff/gsu_top.toml --only lock,design,bench,mutants
+step function signoff_step function signoff/gsu_top.toml --only lock,design,bench,coverage,mutants
 step unit make unit
 step slice-place make slice-place
 step slice-floorplan-check make slice-check
