@@ -11,6 +11,7 @@ include flow/scan.mk
 include flow/flat.mk
 include flow/flat_ir.mk
 include flow/clock.mk
+include flow/ir_map.mk
 -include model/model.mk
 
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
@@ -40,7 +41,9 @@ signoff-slice: slice-finish slice-views
 signoff-top: top-finish
 	signoff run signoff/gsu_top.toml
 
+# the project's own checks follow, since flat IR and the drop maps read the sign-off runs' tables
 signoff: signoff-slice signoff-top
+	$(MAKE) scan-sim flat-timing clock-report flat-ir ir-maps xcheck
 
 # views for chip integration
 HANDOFF := build/handoff
