@@ -48,7 +48,7 @@ signoff: signoff-slice signoff-top
 # views for chip integration
 HANDOFF := build/handoff
 
-handoff: slice-views top-finish
+handoff: slice-views top-finish top-views
 	mkdir -p $(HANDOFF)
 	cp $(SLICE_RESULTS)/final.gds $(HANDOFF)/gsu_slice.gds
 	cp $(SLICE_RESULTS)/$(SLICE).lef $(HANDOFF)/gsu_slice.lef
@@ -57,6 +57,8 @@ handoff: slice-views top-finish
 	cp $(SLICE_RESULTS)/final.spef $(HANDOFF)/gsu_slice.spef
 	python3 scripts/pin_order.py $(SLICE_RESULTS)/$(SLICE).lef --macro $(SLICE) > $(HANDOFF)/gsu_slice.pins
 	cp $(TOP_RESULTS)/final.gds $(HANDOFF)/gsu_top.gds
+	cp $(TOP_RESULTS)/$(TOP).lef $(TOP_VIEW_LIBS) $(HANDOFF)/
+	python3 scripts/pin_order.py $(TOP_RESULTS)/$(TOP).lef --macro $(TOP) > $(HANDOFF)/gsu_top.pins
 	cp $(TOP_RESULTS)/final.v $(HANDOFF)/gsu_top.v
 	cp $(TOP_RESULTS)/eco.spef $(HANDOFF)/gsu_top.spef
 	cp constraints/gsu_slice.func.sdc constraints/gsu_slice.shift.sdc constraints/gsu_top.func.sdc \

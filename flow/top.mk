@@ -13,6 +13,7 @@ TOP_STAGES := floorplan bumps pdn place cts route eco
 SLICE_LEF ?= $(abspath build/gsu_slice/gsu_slice.lef)
 SLICE_LIB ?= $(abspath build/gsu_slice/gsu_slice_slow.lib)
 SLICE_FAST_LIB ?= $(abspath build/gsu_slice/gsu_slice_fast.lib)
+SLICE_TYPICAL_LIB ?= $(abspath build/gsu_slice/gsu_slice_typical.lib)
 SLICE_GDS ?= $(abspath build/gsu_slice/final.gds)
 
 PLACE_DENSITY ?= 0.6
@@ -84,6 +85,24 @@ $(TOP_RESULTS)/eco.odb: $(TOP_RESULTS)/route.odb flow/top/eco.tcl $(TOP_SDC) con
 
 $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TOP_RESULTS)/eco.odb flow/top/finish.tcl
 	$(top_env) $(call pnr,flow/top/finish.tcl,$(TOP_RESULTS)/finish.log)
+
+# hand-off views of the block: abstract, then a Liberty view for each corner in a session of its own,
+# each with the slice's view of that corner
+TOP_CORNERS := slow typical fast
+TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_RESULTS)/$(TOP)_$(corner).lib)
+slice_view_slow = $(SLICE_LIB)
+slice_view_typical = $(SLICE_TYPICAL_LIB)
+slice_view_fast = $(SLICE_FAST_LIB)
+
+.PHONY: top-views
+top-views: $(TOP_RESULTS)/$(TOP).lef $(TOP_VIEW_LIBS)
+
+$(TOP_RESULTS)/$(TOP).lef: $(TOP_RESULTS)/final.odb flow/top/abstract.tcl
+	$(top_env) $(call pnr,flow/top/abstract.tcl,$(TOP_RESULTS)/abstract.log)
+
+$(TOP_RESULTS)/$(TOP)_%.lib: $(TOP_RESULTS)/final.odb flow/top/timing_view.tcl $(TOP_SDC)
+	$(top_env) VIEW_CORNER=$* SLICE_VIEW_LIB=$(slice_view_$*) \
+		$(call pnr,flow/top/timing_view.tcl,$(TOP_RESULTS)/timing_view_$*.log)
 
 # The kit's layer table with the LEFs at absolute paths, since KLayout looks for them beside the DEF.
 # It would also read every LEF in the DEF's folder, the bumps' a second time.
