@@ -10,8 +10,13 @@ slice ``gsu_slice``. ``make handoff`` collects the views into build/handoff:
 
    * - file
      - content
-   * - gsu_top.gds, gsu_top.v, gsu_top.spef
-     - the top's layout with the slices merged in, its netlist and parasitics
+   * - gsu_top.gds, gsu_top.lef, gsu_top.v, gsu_top.spef
+     - the top's layout with the slices merged in, its abstract, netlist and parasitics
+   * - gsu_top_slow.lib, gsu_top_typical.lib, gsu_top_fast.lib
+     - the top's timing views at SS, TT and FF, each written in a session with that corner alone and
+       the slice's view of the same corner
+   * - gsu_top.pins
+     - the top's signal pins in order along its edges, with layer and position
    * - gsu_slice.gds, gsu_slice.lef, gsu_slice.v, gsu_slice.spef
      - the slice's layout, abstract, netlist and parasitics
    * - gsu_slice_slow.lib, gsu_slice_typical.lib, gsu_slice_fast.lib
