@@ -362,8 +362,9 @@ module gsu_tb;
 
     if (!rst_n) begin
       rst_high_cycles = 0;
-      // the reset reaches the port registers through a synchronizer and a fan-out stage
-      if (rst_low_cycles >= 2 && xcheck_on) begin
+      // the reset reaches the port registers through a synchronizer and a fan-out stage, except in
+      // test mode, where it comes straight from the pin
+      if (rst_low_cycles >= (test_mode ? 1 : 2) && xcheck_on) begin
         if (s_seed_tready !== 1'b0 || m_edge_tvalid !== 1'b0 || m_feat_tvalid !== 1'b0 || m0_axi_arvalid !== 1'b0 || m1_axi_arvalid !== 1'b0)
           fail($sformatf("port active in cycle %0d of core reset: s_seed_tready %b m_edge_tvalid %b m_feat_tvalid %b arvalid %b%b",
                          rst_low_cycles, s_seed_tready, m_edge_tvalid, m_feat_tvalid, m0_axi_arvalid, m1_axi_arvalid));
@@ -476,10 +477,10 @@ module gsu_tb;
       beat_trial.delete(w);
       trials_fired++;
       at = timed_due.size();
-      while (at > int'(timed_head) && timed_due[at - 1] > cycle + trial_delay[j])
+      while (at > int'(timed_head) && timed_due[at - 1] > cycle + longint'(trial_delay[j]))
         at--;
       timed_id.insert(at, trial_seed[j]);
-      timed_due.insert(at, cycle + trial_delay[j]);
+      timed_due.insert(at, cycle + longint'(trial_delay[j]));
     end
   endfunction
 
@@ -1085,6 +1086,48 @@ module gsu_tb;
     ahb_read(A_STATUS, d);
     if (d[31:16] != 1)
       fail($sformatf("STATUS %08h: BATCHES_DONE should count from the core reset", d));
+
+    test_mode_reset(s2[0:19]);
+  endtask
+
+  // in test mode one rising edge with rst_n low resets the whole core, and the same seeds follow
+  // because a slice that missed the reset would still hold them in its table
+  task automatic test_mode_reset(u32_q s);
+    gsu_batch b;
+    b = new_batch("test mode, aborted");
+    test_mode = 1;
+    queue_seeds(s, 0, 1);
+    while (b.erec.size() < 100 || mem_outstanding[0] + mem_outstanding[1] < 10) begin
+      @(posedge clk);
+      if (b.edge_done)
+        die("reset_core: test-mode batch closed before the reset");
+    end
+    $display("reset_core: one-cycle rst_n pulse in test mode at cycle %0d with %0d reads outstanding", cycle, mem_outstanding[0] + mem_outstanding[1]);
+    rst_assert_req = 1;
+    @(posedge clk);
+    rst_release_req = 1;
+    seed_q.delete();
+    seed_last_q.delete();
+    seed_delay_q.delete();
+    batches.delete();
+    batches_done_exp = 0;
+    b = new_batch("test mode, after a one-cycle reset");
+    queue_seeds(s, 0, 1);
+    first_seed_after_reset = -1;
+    wait_batch(b, 10000);
+    if (first_seed_after_reset - rst_rise_cycle < 128)
+      fail($sformatf("test mode: seed accepted %0d cycles after the reset pulse, before the table clear", first_seed_after_reset - rst_rise_cycle));
+    close_batch(b);
+
+    // enabled and idle, so s_seed_tready must fall at the first edge of a longer reset
+    if (s_seed_tready !== 1'b1)
+      fail("test mode: s_seed_tready low while the unit is enabled and idle");
+    rst_assert_req = 1;
+    clk_wait(8);
+    rst_release_req = 1;
+    clk_wait(2);
+    wait_ready("test mode");
+    test_mode = 0;
   endtask
 
   task automatic t_reset_fabric();
@@ -1247,6 +1290,73 @@ module gsu_tb;
     beat_trial.delete();
   endtask
 
+  // a fresh ID of the given home hash (slice, first pair and set)
+  function automatic u32 hashed_id(bit [10:0] hash, ref bit taken[u32]);
+    forever begin
+      u32 id;
+      id = rng.word();
+      if (home_hash(id) == hash && !taken.exists(id)) begin
+        taken[id] = 1;
+        return id;
+      end
+    end
+  endfunction
+
+  // below full_sets the first node of a pair-0 set of slice 0 comes by a re-probe from its full
+  // pair-1 set, and these re-probes between new pair-0 nodes fill the write buffer of pair 0 to
+  // its fourth entry
+  task automatic write_buffer_burst(input int full_sets, input int expanders);
+    gsu_graph g;
+    gsu_batch b;
+    bit taken[u32];
+    int place[int];
+    int filler[$];
+    int first[$];
+    int second[$];
+    int fill_x[$];
+    int first_x[$];
+    int second_x[$];
+    g = new;
+    for (int s = 0; s < full_sets; s++)
+      for (int w = 0; w < 2; w++)
+        filler.push_back(g.add_node(hashed_id({7'(s), 1'b1, 3'd0}, taken)));
+    for (int s = 0; s < 128; s++) begin
+      bit pair;
+      pair = s < full_sets;
+      first.push_back(g.add_node(hashed_id({7'(s), pair, 3'd0}, taken)));
+      second.push_back(g.add_node(hashed_id({7'(s), pair, 3'd0}, taken)));
+    end
+    first.shuffle();
+    second.shuffle();
+    for (int e = 0; e < (filler.size() + 15) / 16; e++)
+      fill_x.push_back(g.add_node(fresh_id(8'hFE, taken, place)));
+    for (int e = 0; e < expanders; e++) begin
+      first_x.push_back(g.add_node(fresh_id(8'hFE, taken, place)));
+      second_x.push_back(g.add_node(fresh_id(8'hFE, taken, place)));
+    end
+    foreach (filler[i])
+      g.add_edge(fill_x[i / 16], filler[i]);
+    foreach (first[i])
+      g.add_edge(first_x[i % expanders], first[i]);
+    foreach (second[i])
+      g.add_edge(second_x[i % expanders], second[i]);
+    g.build();
+    graph = g;
+    mem_graph = g;
+    set_config(make_cfg(0, 0, 16, 16, rng.word()));
+    b = new_batch("write buffer of pair 0 full");
+
+    // three waves, each after the previous one has landed
+    foreach (fill_x[e])
+      queue_seed(g.gen_id[fill_x[e]], 0, 0);
+    foreach (first_x[e])
+      queue_seed(g.gen_id[first_x[e]], e == 0 ? 500 : 0, 0);
+    foreach (second_x[e])
+      queue_seed(g.gen_id[second_x[e]], e == 0 ? 600 : 0, e == expanders - 1);
+    wait_batch(b, 100000);
+    close_batch(b);
+  endtask
+
   task automatic t_backpressure();
     graph = random_graph(400, 0, 24, 32'hB0C4_0011);
     mem_graph = graph;
@@ -1271,6 +1381,9 @@ module gsu_tb;
     edge_ready_pct = 20;
     fresh_neighbor_seeds(96, 0, 60, 10);
     edge_ready_pct = 100;
+
+    repeat (3)
+      write_buffer_burst(96, 10);
   endtask
 
   task automatic t_errors();
