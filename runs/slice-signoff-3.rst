@@ -2,9 +2,11 @@ Sign-off of the slice at 229.01 x 127.17 um
 ===========================================
 
 Run: ``signoff run signoff/gsu_slice.toml -j 4 --record`` (all checks) on the slice routed by commit
-37377f4 (outline of commit 439d042), with the RTL and bench of RTL freeze 927b5c0, output in
-build/signoff/gsu_slice. Verdict SIGNOFF PASS, 27 checks passed, and frozen, antenna, rebuilt,
-levels, goals, faults and record not applicable. The figures went into runs/signoff.csv.
+37377f4 (outline of commit 439d042), with the RTL of freeze 927b5c0 and the bench of commit 008b2fe,
+output in build/signoff/gsu_slice. Verdict SIGNOFF PASS, 27 checks passed, and frozen, antenna,
+rebuilt, levels, goals, faults and record not applicable. The figures went into runs/signoff.csv.
+A first run of the same layout with the bench of commit 024927a also passed, with the same layout
+figures and mutant 12 among the survivors.
 
 The outline was widened from 220.48 x 122.31 um because the earlier slice routed at 57.2% against
 the planned 53%. The same netlist now routes at 53.3%, and setup at SS gained 57 ps. Hold at FF lost
@@ -18,7 +20,6 @@ budget from the mean register clock arrival.
    PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
            note: survivor 6 (all): rtl/gsu_sampler.v:131: bit 1 of '~(pick | (pick - 1'b1))' stuck at 0
-           note: survivor 12 (all): u_remap.u_wbuf_0.push_way stuck at 1 in 'memwr_v2'
            note: survivor 30 (all): rtl/gsu_slice.v:110: u_sampler.g_context[0].u_context.rst_n inverted
            note: survivor 109 (control): rtl/gsu_landing_buf.v:130: u_landing.drain_first stuck at 1
    PASS  drc          3 of 3 items passed
@@ -56,11 +57,12 @@ budget from the mean register clock arrival.
      - 475,703 um
    * - coverage, lines and branches
      - 99.4%, 98.5%
-     - 99.4%, 98.5%
+     - 99.8%, 98.7%
    * - mutants caught, all and control
      - 90%, 95%
-     - 90%, 95%
+     - 93.3%, 95%
 
 The DRC deck ran on 60 of the die's 299 windows, as in the earlier run, so a window not drawn has
-not been checked. The same four mutants survive, since the RTL and bench are unchanged; each still
-needs a bench case. The run took 51 minutes at -j 4 while the top's layout was built beside it.
+not been checked. The write-buffer bursts of the backpressure run now catch mutant 12. Mutants 6, 30 and
+109 survive; tb/README.rst gives the reason for each. The run took 53 minutes at -j 4 beside the
+top's sign-off run, which the machine stopped for lack of memory.
