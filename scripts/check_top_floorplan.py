@@ -131,9 +131,11 @@ def check(design, slice_view, bump_views, bump_pitch, max_channel):
     # channels between the slices of a row: narrow and free of cells
     cells = [(name, place) for name, place in design["components"].items()
              if place[0] != SLICE and not place[0].startswith("BUMP_")]
+    widths = []
     for row in (north, south):
         for (left_x, left), (right_x, right) in zip(row, row[1:]):
             channel = right_x - (left_x + width)
+            widths.append(channel / units)
             if channel < 0 or channel > max_channel * units:
                 faults.append(f"channel between {left} and {right} is {channel / units:.3f} um")
             low = slices[left][2]
@@ -194,7 +196,7 @@ def check(design, slice_view, bump_views, bump_pitch, max_channel):
         nets = set(grid.values())
         if nets != {"VDD", "VSS"}:
             faults.append(f"bump nets are {sorted(nets)}")
-    return faults, len(slices), len(grid), len(design["pins"])
+    return faults, len(slices), len(grid), len(design["pins"]), widths
 
 
 def main():
@@ -213,7 +215,9 @@ def main():
         sys.exit(f"no {SLICE} with signal pins in {', '.join(args.lef)}")
     bump_views = {name: view for name, view in views.items() if name.startswith("BUMP_")}
     design = read_def(args.def_file)
-    faults, slices, bumps, ports = check(design, slice_view, bump_views, args.pitch, args.max_channel)
+    faults, slices, bumps, ports, widths = check(design, slice_view, bump_views, args.pitch, args.max_channel)
+    if widths:
+        print(f"channels: {len(widths)}, {min(widths):.3f} to {max(widths):.3f} um (limit {args.max_channel:g} um)")
     for fault in faults[:50]:
         print(f"FAIL {fault}")
     if len(faults) > 50:
