@@ -105,7 +105,9 @@ $(TOP_RESULTS)/$(TOP)_%.lib: $(TOP_RESULTS)/final.odb flow/top/timing_view.tcl $
 		$(call pnr,flow/top/timing_view.tcl,$(TOP_RESULTS)/timing_view_$*.log)
 
 # The kit's layer table with the LEFs at absolute paths, since KLayout looks for them beside the DEF.
-# It would also read every LEF in the DEF's folder, the bumps' a second time.
+# It would also read every LEF in the DEF's folder, the bumps' a second time. The table has no Pad
+# layer, and KLayout then streamed the bump vias' Pad squares onto M3, where they shorted the spine's
+# wires, so Pad is added as layer 96.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(addprefix $(TOP_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram_256x128.lef) \
@@ -115,7 +117,8 @@ TOP_CELL_GDS := $(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds as
 
 $(TOP_RESULTS)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(lef)</lef-files>)|' \
-		-e 's|<lefdef>|&<read-lef-with-def>false</read-lef-with-def>|' $< > $@
+		-e 's|<lefdef>|&<read-lef-with-def>false</read-lef-with-def>|' \
+		-e "s|'V9 : 95/0';|&'Pad : 96/0';'Pad.PIN : 96/251';'Pad.LABEL : 96/2';|" $< > $@
 
 # the slice's stream without its own copies of the kit's cells and vias, which would be drawn twice
 $(TOP_RESULTS)/slice.gds: $(SLICE_GDS) scripts/block_gds.py
