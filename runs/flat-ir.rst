@@ -13,7 +13,8 @@ the memories' added power from the slice limits (2.0 mW for each 256x128 and 0.8
 SRAM, as the slice's own drop check counts it). The top's logic takes 60 mW spread by cell area until
 the top's sign-off power table exists. The run takes under a minute and 1.4 GB.
 
-Results on the routed top of RTL 927b5c0 and the routed slice of flow 0a86660, against 3% of 0.7 V
+Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
+37377f4, RTL 927b5c0, with the slice powers of its sign-off run at 040443b, against 3% of 0.7 V
 (21 mV) on each net (``build/flat_ir/summary.tsv``):
 
 .. list-table::
@@ -26,19 +27,22 @@ Results on the routed top of RTL 927b5c0 and the routed slice of flow 0a86660, a
      - worst, % of supply
    * - top logic
      - 75.0
-     - 10.83
-     - 10.70
-     - 1.55
-   * - worst slice (u_slice_4 on VDD, u_slice_3 on VSS)
-     - 57.7 each
-     - 9.29
-     - 9.23
-     - 1.33
+     - 10.52
+     - 11.82
+     - 1.69
+   * - worst slice (u_slice_2 on VDD, u_slice_0 on VSS)
+     - 57.6 each
+     - 9.40
+     - 9.50
+     - 1.36
    * - all eight slices, best to worst
-     - 461.9
-     - 8.27 to 9.29
-     - 7.66 to 9.23
-     - 1.18 to 1.33
+     - 461.0
+     - 7.56 to 9.40
+     - 8.22 to 9.50
+     - 1.17 to 1.36
+
+On the earlier layouts (slice 220.48 x 122.31 um, top 937.5 x 361.8 um) the same analysis read
+1.55% for the top logic and 1.33% for the worst slice.
 
 The worst drop lies in the middle of the spine, where the top's logic is densest and furthest from
 the bumps at both ends of the row. Inside the slices it lies at the SRAMs and at a leaf clock buffer.
@@ -47,7 +51,7 @@ The map is ``doc/flat_ir.png``.
 .. image:: ../doc/flat_ir.png
    :width: 600
 
-Checked against the slice alone: one slice passed through the merge, mirrored and fed along its M6
+Checked against the slice alone on the earlier layouts: one slice passed through the merge, mirrored and fed along its M6
 straps, read 2.23 mV on VDD and 2.30 mV on VSS, where the slice's sign-off drop check reads 2.06 and
 1.93 mV feeding the whole strap. Total power agreed exactly (46.19 mW).
 
@@ -58,5 +62,5 @@ M6 to M7 vias onto one slice (the analysis then reports the grid open).
 Not covered: the top's logic power is assumed until the top's sign-off power table is in place. The
 powers are those of the typical corner, and the resistances have no temperature or corner scaling.
 Nothing between a bump and its M9 strap is counted. VDD drop and VSS rise are judged each on its own,
-as sign-off does. Taken together at one cell they reach 20.7 mV in the top's logic, within 0.4 mV of
-3%, and 16.7 mV in the worst slice. No current-density or dynamic analysis was run.
+as sign-off does. Taken together at one cell they reach 21.86 mV in the top's logic, 0.86 mV over
+3%, and 17.24 mV in the worst slice. No current-density or dynamic analysis was run.
