@@ -97,6 +97,17 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 16,012 (after the ECO)
      - flat-timing.rst, clock-trees.rst, scan-shift.rst
+   * - top-3 sign-off
+     - gsu_top
+     - 5c644a2
+     - full sign-off, open (LVS wells item, a fault of the command)
+     - open
+     - open
+     - open
+     - 0
+     - 0
+     - 16,012 (after the ECO)
+     - top-signoff-1.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst.

@@ -1,0 +1,53 @@
+Sign-off of the top
+===================
+
+Run: ``signoff run signoff/gsu_top.toml -j 8 --record`` (all checks) on the top routed by commit
+37377f4 (987.5 x 371.52 um, 140 bumps), with the slice of the same commit, the RTL of freeze
+927b5c0, the bench of 008b2fe and the GDS streamed by 5c644a2, output in build/signoff/gsu_top.
+The slice's own run at 040443b passed, as the levels check asks.
+
+First attempts
+--------------
+
+The first attempt, with the bench of 024927a, was stopped by the machine running out of memory
+while the slice's sign-off ran beside it. It had passed lock, size, structure, design, bench, equiv,
+coverage, rtl, gatesim and mutants.
+
+The second attempt reached LVS and failed three of its items:
+
+.. code-block:: text
+
+   FAIL  lvs          4 of 7 items passed
+           fail gds/wires: 79551 wires, vias or pins of the database are missing from the GDS: on Pad at 972.875 332.000 um, ...
+           fail wells: 5256 n-wells reach no tap (fill every row): 795.285,274.32 um, 936.549,274.32 um, ...
+           fail shorts: 465 shorts: _13041_ to ahb_hrdata[16] to ahb_hrdata[25] to net1002 (the database has no metal on M3 at 526.000 224.964 um), ...
+
+The kit's KLayout layer table has no Pad layer. The stream then wrote the 0.1 um Pad square of each
+of the 79,551 M9-to-Pad vias onto M3 (30/0), where the squares in the spine touched its M3 wires. The
+top's copy of the table now maps Pad to 96/0, the layer that sign-off reads, and the via cell holds
+M9, V9 and Pad only. The run was stopped and started again on the new GDS.
+
+The wells item is a limit of the check: it takes the tap masters from the cells that the top places
+itself. The slice's taps are TAPCELL_ASAP7_75t_R and the top's own are TAPCELL_ASAP7_75t_L, so every
+n-well inside the slices reads untied, at the same rows in each north slice. The slice's GDS passes
+the wells item of its own sign-off run. The item is listed as a tool row in signoff/pending; giving
+the slice the top's tap master would avoid it and needs both layouts and sign-off runs again.
+
+Third attempt
+-------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 5256 n-wells reach no tap (fill every row): 795.285,274.32 um, 936.549,274.32 um, ...
+   PASS  crossings    8 of 8 items passed
