@@ -14,8 +14,9 @@ SRAM, as the slice's own drop check counts it). The top's logic takes 60 mW spre
 the top's sign-off power table exists. The run takes under a minute and 1.4 GB.
 
 Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
-37377f4, RTL 927b5c0, with the slice powers of its sign-off run at 040443b, against 3% of 0.7 V
-(21 mV) on each net (``build/flat_ir/summary.tsv``):
+37377f4, RTL 927b5c0, with the slice powers of its sign-off run at 040443b and the top's powers of
+its sign-off run on the GDS of 5c644a2, against 3% of 0.7 V (21 mV) on each net
+(``build/flat_ir/summary.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -26,23 +27,26 @@ Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371
      - VSS rise, mV
      - worst, % of supply
    * - top logic
-     - 75.0
-     - 10.52
-     - 11.82
-     - 1.69
+     - 52.8
+     - 12.53
+     - 13.40
+     - 1.91
    * - worst slice (u_slice_2 on VDD, u_slice_0 on VSS)
      - 57.6 each
-     - 9.40
-     - 9.50
+     - 9.19
+     - 9.54
      - 1.36
    * - all eight slices, best to worst
      - 461.0
-     - 7.56 to 9.40
-     - 8.22 to 9.50
+     - 7.56 to 9.19
+     - 8.18 to 9.54
      - 1.17 to 1.36
 
-On the earlier layouts (slice 220.48 x 122.31 um, top 937.5 x 361.8 um) the same analysis read
-1.55% for the top logic and 1.33% for the worst slice.
+With the top's logic at the assumed 60 mW in place of its sign-off powers, the same layouts read
+1.69% for the top logic. The sign-off table puts less power in the top overall (52.8 against 75.0
+mW), yet the worst cell, a slew buffer at the upper edge of the spine next to the north slices, reads
+more drop. How the two spread the power over the spine was not compared. On the earlier layouts
+(slice 220.48 x 122.31 um, top 937.5 x 361.8 um) the analysis read 1.55% and 1.33%.
 
 The worst drop lies in the middle of the spine, where the top's logic is densest and furthest from
 the bumps at both ends of the row. Inside the slices it lies at the SRAMs and at a leaf clock buffer.
@@ -59,8 +63,7 @@ The run failed, as it should, on a feed-point file without VSS points, a top lay
 slice instance, a power table short of one cell, a missing power table and a top layout without the
 M6 to M7 vias onto one slice (the analysis then reports the grid open).
 
-Not covered: the top's logic power is assumed until the top's sign-off power table is in place. The
-powers are those of the typical corner, and the resistances have no temperature or corner scaling.
+Not covered: the powers are those of the typical corner, and the resistances have no temperature or corner scaling.
 Nothing between a bump and its M9 strap is counted. VDD drop and VSS rise are judged each on its own,
-as sign-off does. Taken together at one cell they reach 21.86 mV in the top's logic, 0.86 mV over
-3%, and 17.24 mV in the worst slice. No current-density or dynamic analysis was run.
+as sign-off does. Taken together at one cell they reach 25.43 mV in the top's logic, 4.4 mV over
+3%, and 16.95 mV in the worst slice. No current-density or dynamic analysis was run.
