@@ -100,7 +100,7 @@ timing after extraction unless the record says they come from the sign-off comma
    * - top-3 sign-off
      - gsu_top
      - 5c644a2
-     - full sign-off, open (LVS wells item, a fault of the command)
+     - full sign-off, open (DRC V9.W.1 on the bump vias; LVS wells item, a fault of the command)
      - open
      - open
      - open

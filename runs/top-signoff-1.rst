@@ -51,3 +51,16 @@ Third attempt
    FAIL  lvs          6 of 7 items passed
            fail wells: 5256 n-wells reach no tap (fill every row): 795.285,274.32 um, 936.549,274.32 um, ...
    PASS  crossings    8 of 8 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/V9.W.1: 72706 of 'Exact width of a V9 instance' at (617.67, 174.00) in gsu_top, ...; stock blocks have none
+           note: the deck ran on 753 of the die's 3762 windows; --seed draws others
+
+The grid joins M9 to the Pad layer with the technology LEF's VIA9Pad, whose V9 cut is a 0.1 um
+square. The deck allows V9 edges of 40 or 120 nm only, so every cut of the bump connections breaks
+V9.W.1. These cuts reached the DRC only once the Pad layer was streamed. The fix is a via of the
+grid's own for the Pad connection with 40 nm cuts, which needs the top's grid, layout and sign-off
+run again; it is listed in signoff/pending. The run's power table put the top's logic at 42.2 mW,
+which the flat IR analysis now uses (runs/flat-ir.rst).
