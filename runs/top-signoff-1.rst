@@ -58,6 +58,17 @@ Third attempt
            fail rule/V9.W.1: 72706 of 'Exact width of a V9 instance' at (617.67, 174.00) in gsu_top, ...; stock blocks have none
            note: the deck ran on 753 of the die's 3762 windows; --seed draws others
 
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+
+The slack group reads setup +29.8 ps at SS and hold +21.6 ps at SS and +6.1 ps at FF in both modes
+(worst rows of timing/MODE/CORNER/sta.tsv), with the slices timed by their Liberty views. The run was
+still in its ir, routing, macros, clocks, sdc, constrained, exceptions and levels groups when this
+record was written, so it has no verdict line here, and the top's drop map (doc/top_ir.png) is not
+drawn yet.
+
 The grid joins M9 to the Pad layer with the technology LEF's VIA9Pad, whose V9 cut is a 0.1 um
 square. The deck allows V9 edges of 40 or 120 nm only, so every cut of the bump connections breaks
 V9.W.1. These cuts reached the DRC only once the Pad layer was streamed. The fix is a via of the
