@@ -114,7 +114,21 @@ foreach net {VDD VSS} {
 }
 puts "$stacks stacks from M5 to M7"
 
-# pdngen takes no cover cells, so the bumps are joined here to the M9 straps of their own net under them
+# pdngen takes no cover cells, so the bumps are joined here to the M9 straps of their own net under them.
+# The technology LEF's VIA9Pad has a 0.1 um cut, and the rule deck allows V9 edges of 40 or 120 nm only
+# (V9.W.1): the grid uses a via of its own, one 40 nm cut with 20 nm of M9 and Pad around it.
+proc square_via {block name cut_layer cut plate layers} {
+  set tech [[ord::get_db] getTech]
+  set via [odb::dbVia_create $block $name]
+  set half_cut [expr {[ord::microns_to_dbu $cut] / 2}]
+  set half_plate [expr {[ord::microns_to_dbu $plate] / 2}]
+  odb::dbBox_create $via [$tech findLayer $cut_layer] -$half_cut -$half_cut $half_cut $half_cut
+  foreach layer $layers {
+    odb::dbBox_create $via [$tech findLayer $layer] -$half_plate -$half_plate $half_plate $half_plate
+  }
+  return $via
+}
+set pad_via [square_via $block VIA9Pad_40 V9 0.04 0.08 {M9 Pad}]
 set pad_pitch [ord::microns_to_dbu 0.5]
 set pad_cuts 0
 set feed_step [ord::microns_to_dbu 6.25]
@@ -133,7 +147,7 @@ foreach inst [$block getInsts] {
     if {$rows < 1} continue
     set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
     set y [expr {($low + $high) / 2}]
-    add_vias $swire [$tech findVia VIA9Pad] $x $y 3 $rows $pad_pitch
+    add_vias $swire $pad_via $x $y 3 $rows $pad_pitch
     incr pad_cuts [expr {3 * $rows}]
 
     # feed points for sign-off: along each strap under the bump, one every 6.25 um
