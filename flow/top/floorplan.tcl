@@ -143,7 +143,9 @@ place_pin -pin_name hclk -layer M5 -location [list $channel_centre $die_height] 
 
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+# the slice's tap master: one tap cell at both levels, so that a check of the merged layout that
+# knows the top's taps knows the slices' too
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0 -halo_width_y 0
 
 puts [format "die %.3f x %.3f um, spine %.3f .. %.3f um (%d rows), slice %.3f x %.3f um" \
