@@ -413,7 +413,11 @@ An open batch finishes on the configuration it captured, and its seeds are still
 ``tlast``. No new batch starts until software enables the unit again. The core's counters are not reset.
 
 ``rst_n`` reaches the core through a synchronizer, so ``clk`` must run while it is asserted, and the
-core's ports become inactive from the second rising edge of ``clk`` after ``rst_n`` falls. ``hresetn``
+core's ports become inactive from the second rising edge of ``clk`` after ``rst_n`` falls. In functional
+mode ``rst_n`` must therefore be held low for at least two rising edges of ``clk``. A pulse that covers one
+edge still resets the whole core, but the ports show their old state at the second edge, when the stream
+partners and the NoC are already out of reset and can take a beat or a read of the aborted batch. In test
+mode the pin resets the ports at the first edge. ``hresetn``
 is used as the synchronous reset of the register file, since AMBA makes its release synchronous to
 ``hclk``, so a transfer whose address phase is in the first ``hclk`` cycle after the release takes
 effect.
