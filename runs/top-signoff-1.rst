@@ -65,9 +65,9 @@ Third attempt
 
 The slack group reads setup +29.8 ps at SS and hold +21.6 ps at SS and +6.1 ps at FF in both modes
 (worst rows of timing/MODE/CORNER/sta.tsv), with the slices timed by their Liberty views. The run was
-still in its ir, routing, macros, clocks, sdc, constrained, exceptions and levels groups when this
-record was written, so it has no verdict line here, and the top's drop map (doc/top_ir.png) is not
-drawn yet.
+still in its ir, routing, macros, clocks, sdc, constrained, exceptions and levels groups when the
+session ended, which stopped it, so it has no verdict line. The next run is recorded in
+top-signoff-2.rst.
 
 The grid joins M9 to the Pad layer with the technology LEF's VIA9Pad, whose V9 cut is a 0.1 um
 square. The deck allows V9 edges of 40 or 120 nm only, so every cut of the bump connections breaks
