@@ -108,6 +108,17 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 16,012 (after the ECO)
      - top-signoff-1.rst
+   * - top-4 sign-off
+     - gsu_top
+     - 696f1da
+     - GDS and full sign-off, SIGNOFF PASS (own M9-to-Pad via, the slice's tap master)
+     - +0.030
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 16,012 (sign-off)
+     - top-signoff-2.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst.

@@ -9,8 +9,9 @@ Register skew is the spread of arrivals over register clock pins. Path skew is t
 (late launch against early capture for setup, the reverse for hold, less the common path), from the
 four worst paths into each register and the fifty worst into each clock gate's enable.
 
-Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
-37377f4, RTL 927b5c0 (``build/clock_report/summary.tsv``, ps):
+Results on the routed slice (229.01 x 127.17 um) of commit 37377f4 and the routed top
+(987.5 x 371.52 um) of commit 696f1da, RTL 927b5c0 (``build/clock_report/summary.tsv``, ps). The top
+of 37377f4 gave the same figures:
 
 .. list-table::
    :header-rows: 1

@@ -13,10 +13,11 @@ the memories' added power from the slice limits (2.0 mW for each 256x128 and 0.8
 SRAM, as the slice's own drop check counts it). The top's logic takes 60 mW spread by cell area until
 the top's sign-off power table exists. The run takes under a minute and 1.4 GB.
 
-Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
-37377f4, RTL 927b5c0, with the slice powers of its sign-off run at 040443b and the top's powers of
-its sign-off run on the GDS of 5c644a2, against 3% of 0.7 V (21 mV) on each net
-(``build/flat_ir/summary.tsv``):
+Results on the routed slice (229.01 x 127.17 um) of commit 37377f4 and the routed top
+(987.5 x 371.52 um) of commit 696f1da, RTL 927b5c0, with the slice powers of its sign-off run at
+040443b and the top's powers of its passing sign-off run (top-signoff-2.rst), against 3% of 0.7 V
+(21 mV) on each net (``build/flat_ir/summary.tsv``). The top of 37377f4 with the powers of its first
+sign-off run gave the same figures:
 
 .. list-table::
    :header-rows: 1

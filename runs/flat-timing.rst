@@ -5,7 +5,7 @@ Flat timing across the hierarchy
 instance with the slice's parasitics read under its own path, in one session for each mode and
 corner. Clocks are propagated, the derates and uncertainties are those of the top's SDC, and a run
 fails if a netlist does not link, a slice instance has no parasitics, or any loaded driver is left
-without them. Drivers whose net reaches nothing (2,132 unused adder carries and memory read bits) carry
+without them. Drivers whose net reaches nothing (2,155 unused adder carries and memory read bits) carry
 no parasitics and are counted apart.
 
 The port budgets of the top's SDC count from the mean arrival of the top's registers. Linked flat,
@@ -14,8 +14,9 @@ reference, which is not how the top is timed against the slice views. The script
 slice registers out while the SDC is read, and fails if a budget still counts from inside a slice.
 Without that step func SS read -5.3 ps on two scan outputs.
 
-Results on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
-37377f4, RTL 927b5c0, with the flow's own extraction (``build/flat_timing/summary.tsv``, slack in ps):
+Results on the routed slice (229.01 x 127.17 um) of commit 37377f4 and the routed top
+(987.5 x 371.52 um) of commit 696f1da, RTL 927b5c0, with the flow's own extraction
+(``build/flat_timing/summary.tsv``, slack in ps). The top of 37377f4 gave the same slacks:
 
 .. list-table::
    :header-rows: 1

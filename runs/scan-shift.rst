@@ -8,9 +8,9 @@ bits longer than the longest chain, and every ``scan_out`` bit is compared once 
 A break, a branch onto two scan pins, a chain that ends on the wrong output, a scan flop on no chain,
 a wrong clock, an unknown value or a missing result line fails the run.
 
-Run on the routed slice (229.01 x 127.17 um) and the routed top (987.5 x 371.52 um) of commit
-37377f4, RTL 927b5c0, with every slice instance simulated as the slice netlist. The earlier layouts
-of flow 0a86660 gave the same chains and the same result:
+Run on the routed slice (229.01 x 127.17 um) of commit 37377f4 and the routed top (987.5 x 371.52 um)
+of commit 696f1da, RTL 927b5c0, with every slice instance simulated as the slice netlist. The top of
+37377f4 and the earlier layouts of flow 0a86660 gave the same chains and the same result:
 
 .. list-table::
    :header-rows: 1
