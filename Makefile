@@ -14,7 +14,7 @@ include flow/clock.mk
 include flow/ir_map.mk
 -include model/model.mk
 
-BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_fabric backpressure errors review
+BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_pulse reset_fabric backpressure errors review
 UNIT_BENCHES := gsu_remap gsu_xbar gsu_slice gsu_roundtrip
 
 .PHONY: help lint bench unit ci signoff signoff-slice signoff-top early handoff clean

@@ -70,6 +70,7 @@
       "+test=feature_burst",
       "+test=peak",
       "+test=reset_core",
+      "+test=reset_pulse",
       "+test=reset_fabric",
       "+test=backpressure",
       "+test=errors",

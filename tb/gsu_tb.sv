@@ -255,6 +255,7 @@ module gsu_tb;
   int rst_high_cycles;
   bit rst_assert_req;
   bit rst_release_req;
+  bit port_reset;
 
   initial begin
     cycle = 0;
@@ -360,7 +361,11 @@ module gsu_tb;
       xcheck(20, "m_feat_tlast", $isunknown(m_feat_tlast));
     end
 
-    if (!rst_n) begin
+    // after a functional-mode pulse of one rising edge the ports keep their old state up to the second
+    // edge, where the core is already in reset, so the streams stay in reset for that edge as the memory
+    // model's ports do
+    port_reset = !rst_n || (rst_low_cycles == 1 && !test_mode);
+    if (port_reset) begin
       rst_high_cycles = 0;
       // the reset reaches the port registers through a synchronizer and a fan-out stage, except in
       // test mode, where it comes straight from the pin
@@ -1090,19 +1095,26 @@ module gsu_tb;
     test_mode_reset(s2[0:19]);
   endtask
 
-  // in test mode one rising edge with rst_n low resets the whole core, and the same seeds follow
-  // because a slice that missed the reset would still hold them in its table
-  task automatic test_mode_reset(u32_q s);
+  // one rising edge with rst_n low cuts a batch, and the same seeds must then give a complete batch
+  // after the table clear, because a slice that missed the reset would still hold them in its table
+  task automatic pulse_reset(u32_q s, string mode, input bit intake = 0);
     gsu_batch b;
-    b = new_batch("test mode, aborted");
-    test_mode = 1;
-    queue_seeds(s, 0, 1);
-    while (b.erec.size() < 100 || mem_outstanding[0] + mem_outstanding[1] < 10) begin
-      @(posedge clk);
-      if (b.edge_done)
-        die("reset_core: test-mode batch closed before the reset");
+    b = new_batch({mode, ", aborted"});
+
+    // cut while seeds are still offered, or once records and reads are under way
+    if (intake) begin
+      queue_seeds(s, 100, 1);
+      while (b.seeds.size() < s.size() / 2)
+        @(posedge clk);
+    end else begin
+      queue_seeds(s, 0, 1);
+      while (b.erec.size() < 100 || mem_outstanding[0] + mem_outstanding[1] < 10) begin
+        @(posedge clk);
+        if (b.edge_done)
+          die($sformatf("%s: batch closed before the reset", mode));
+      end
     end
-    $display("reset_core: one-cycle rst_n pulse in test mode at cycle %0d with %0d reads outstanding", cycle, mem_outstanding[0] + mem_outstanding[1]);
+    $display("%s: one-cycle rst_n pulse at cycle %0d with %0d reads outstanding", mode, cycle, mem_outstanding[0] + mem_outstanding[1]);
     rst_assert_req = 1;
     @(posedge clk);
     rst_release_req = 1;
@@ -1111,13 +1123,20 @@ module gsu_tb;
     seed_delay_q.delete();
     batches.delete();
     batches_done_exp = 0;
-    b = new_batch("test mode, after a one-cycle reset");
+    b = new_batch({mode, ", after a one-cycle reset"});
     queue_seeds(s, 0, 1);
     first_seed_after_reset = -1;
     wait_batch(b, 10000);
+    $display("%s: first seed offered at cycle %0d, accepted at cycle %0d", mode, rst_rise_cycle + 1, first_seed_after_reset);
     if (first_seed_after_reset - rst_rise_cycle < 128)
-      fail($sformatf("test mode: seed accepted %0d cycles after the reset pulse, before the table clear", first_seed_after_reset - rst_rise_cycle));
+      fail($sformatf("%s: seed accepted %0d cycles after the reset pulse, before the table clear", mode, first_seed_after_reset - rst_rise_cycle));
     close_batch(b);
+  endtask
+
+  // in test mode the reset comes straight from the pin
+  task automatic test_mode_reset(u32_q s);
+    test_mode = 1;
+    pulse_reset(s, "test mode");
 
     // enabled and idle, so s_seed_tready must fall at the first edge of a longer reset
     if (s_seed_tready !== 1'b1)
@@ -1128,6 +1147,17 @@ module gsu_tb;
     clk_wait(2);
     wait_ready("test mode");
     test_mode = 0;
+  endtask
+
+  // the same pulse in functional mode, where it passes the synchronizer and the fan-out register
+  task automatic t_reset_pulse();
+    u32_q seeds;
+    graph = random_graph(1000, 4, 24, 32'h8E5E_7C0E);
+    mem_graph = graph;
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    seeds = pick_seeds(graph, 20, 0);
+    pulse_reset(seeds, "functional mode, seed intake", 1);
+    pulse_reset(seeds, "functional mode, drain");
   endtask
 
   task automatic t_reset_fabric();
@@ -1592,6 +1622,7 @@ module gsu_tb;
       "feature_burst": t_feature_burst();
       "peak": t_peak();
       "reset_core": t_reset_core();
+      "reset_pulse": t_reset_pulse();
       "reset_fabric": t_reset_fabric();
       "backpressure": t_backpressure();
       "errors": t_errors();
