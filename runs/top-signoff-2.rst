@@ -5,7 +5,7 @@ The first layout's sign-off run (top-signoff-1.rst) failed two items. DRC found 
 bump connections 0.1 um square, against the deck's exact widths of 40 or 120 nm (V9.W.1). The LVS wells
 item read all 5,256 n-wells inside the slices as untied, because the check knows the taps only by the
 masters that the top places, and the top placed TAPCELL_ASAP7_75t_L while the slice uses
-TAPCELL_ASAP7_75t_R. The same item failed again with signoff 1.6d on the GDS of 39eee3f (a run of
+TAPCELL_ASAP7_75t_R. The same item failed again with signoff 1.6d on the GDS of 5c644a2 (a run of
 ``--only lvs``).
 
 Fixes
