@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 workload = "test=peak"
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_128x64 = 0.8
+
+# outline at RTL freeze: 53% utilization at about 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 29400

@@ -84,3 +84,8 @@ min = 5.0
 [[goal]]
 figure = "bench_feature_rows_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: eight slices, 8 um channels, the spine and the bump array
+[[goal]]
+figure = "die_area_um2"
+max = 369000
