@@ -35,15 +35,40 @@ unit:
 ci:
 	scripts/ci.sh
 
+# Sign-off of both levels from their sources. Each part's wall time goes to build/signoff_times.tsv.
+# The two sign-off runs go one after the other, since together they would need more memory than the
+# machine has, each at a fixed core count.
+SIGNOFF_TIMES := build/signoff_times.tsv
+SIGNOFF_JOBS_SLICE ?= 12
+SIGNOFF_JOBS_TOP ?= 12
+SIGNOFF_FLAGS ?= --record
+OWN_CHECKS := scan-sim xcheck flat-timing clock-report flat-ir ir-maps slice-vt-check top-vt-check slice-check top-check
+
+# $(call timed,PART,COMMAND): runs COMMAND and appends PART, seconds and exit status to the table
+timed = mkdir -p build && start=$$(date +%s) && { $(2); }; rc=$$?; \
+	printf '%s\t%s\t%s\n' '$(1)' $$(( $$(date +%s) - start )) $$rc >> $(SIGNOFF_TIMES); exit $$rc
+
 signoff-slice: slice-finish slice-views
-	signoff run signoff/gsu_slice.toml
+	$(call timed,gsu_slice sign-off,signoff run signoff/gsu_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_FLAGS))
 
-signoff-top: top-finish
-	signoff run signoff/gsu_top.toml
+signoff-top: top-finish top-views
+	$(call timed,gsu_top sign-off,signoff run signoff/gsu_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS))
 
-# the project's own checks follow, since flat IR and the drop maps read the sign-off runs' tables
-signoff: signoff-slice signoff-top
-	$(MAKE) scan-sim flat-timing clock-report flat-ir ir-maps xcheck
+# the project's own checks, one timed part each; flat IR and the drop maps read the sign-off runs' tables
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	$(call timed,$*,$(MAKE) $*)
+
+# Layouts first, then both sign-off runs, then the own checks, which run whatever the verdicts were;
+# the target fails if any part failed.
+signoff:
+	mkdir -p build && printf 'part\tseconds\texit\n' > $(SIGNOFF_TIMES)
+	$(call timed,gsu_slice layout and views,$(MAKE) slice-finish slice-views)
+	$(call timed,gsu_top layout and views,$(MAKE) top-finish top-views)
+	$(MAKE) -k signoff-slice signoff-top; rc=$$?; \
+	$(MAKE) -k own-checks; rc2=$$?; \
+	cat $(SIGNOFF_TIMES); exit $$(( rc | rc2 ))
 
 # views for chip integration
 HANDOFF := build/handoff
@@ -74,11 +99,12 @@ clean:
 # project checks of targets that sign-off does not measure
 .PHONY: slice-vt-check top-vt-check xcheck
 
-slice-vt-check: $(SLICE_RESULTS)/place.odb
-	python3 scripts/vt_share.py $(SLICE_RESULTS)/place.def
+# Vt share of the final layouts, with the tree's and the repairs' cells
+slice-vt-check: $(SLICE_RESULTS)/final.odb
+	python3 scripts/vt_share.py $(SLICE_RESULTS)/final.def
 
-top-vt-check: $(TOP_RESULTS)/place.odb
-	python3 scripts/vt_share.py $(TOP_RESULTS)/place.def
+top-vt-check: $(TOP_RESULTS)/final.odb
+	python3 scripts/vt_share.py $(TOP_RESULTS)/final.def
 
 # four-state runs in which no output may be unknown once reset has acted
 xcheck:
