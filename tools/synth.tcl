@@ -64,6 +64,11 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
   }
 }
 read_rtl -top $top {*}$box_options {*}$sources
+
+# for the cell count by unit: every module keeps its borders
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+  set_keep_hierarchy -all
+}
 link_design $top
 
 # clock gates and the test-mode reset selects that the RTL places stay as written
