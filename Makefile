@@ -106,6 +106,24 @@ slice-vt-check: $(SLICE_RESULTS)/final.odb
 top-vt-check: $(TOP_RESULTS)/final.odb
 	python3 scripts/vt_share.py $(TOP_RESULTS)/final.def
 
+# cell counts by unit, from a synthesis that keeps every module's borders
+.PHONY: cell-breakdown
+cell-breakdown: $(SLICE_RESULTS)/units/1_synth.v $(TOP_RESULTS)/units/1_synth.v scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py $(SLICE_RESULTS)/units/1_synth.v --top $(SLICE) \
+		--macro fakeram7_128x64 --macro fakeram_256x128 | tee $(SLICE_RESULTS)/units/breakdown.tsv; exit $${PIPESTATUS[0]}
+	python3 scripts/cell_breakdown.py $(TOP_RESULTS)/units/1_synth.v --top $(TOP) --macro $(SLICE) \
+		| tee $(TOP_RESULTS)/units/breakdown.tsv; exit $${PIPESTATUS[0]}
+
+$(SLICE_RESULTS)/units/1_synth.v: export SYNTH_KEEP_UNITS = 1
+$(SLICE_RESULTS)/units/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,$(SLICE),$(SLICE_RESULTS)/units,$(SLICE_SDC),$(SLICE_RTL))
+
+$(TOP_RESULTS)/units/1_synth.v: export SYNTH_KEEP_UNITS = 1
+$(TOP_RESULTS)/units/1_synth.v: export SYNTH_BLACKBOX = $(TOP_BLACKBOX)
+$(TOP_RESULTS)/units/1_synth.v: export SYNTH_BLOCK_LIBS = $(SLICE_LIB)
+$(TOP_RESULTS)/units/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LIB)
+	$(call synthesize,$(TOP),$(TOP_RESULTS)/units,$(TOP_SDC),$(TOP_RTL))
+
 # four-state runs in which no output may be unknown once reset has acted
 xcheck:
 	$(call run_bench,tb/gsu_tb.f,gsu_tb,build/xcheck,basic reset_core reset_fabric)

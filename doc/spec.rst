@@ -299,9 +299,49 @@ and 1 and serves slices 0 to 3. Channels between the slices of a row are 8 um wi
 The spine carries the ring, both read data broadcasts, the crossbars, the merges and the dispatcher. Its
 worst horizontal cross-section holds about 2,700 signals (ring 528, read data 527, feature merge 526,
 crossbars about 620, the rest about 500). With half of M2 and about 70% of M4 and 85% of M6 free for
-these buses, there are about 42 horizontal tracks per micrometre, so the buses need about 64 um, and the
-spine is 96 um high to leave room for its cells. The die is then 4 x 184 + 3 x 8 + 20 = 780 um wide and
-2 x 102 + 96 + 20 = 320 um high.
+these buses, there are about 42 horizontal tracks per micrometre, so the buses need about 64 um. The
+plan gave the spine 96 um to leave room for its cells, and a die of about 780 x 320 um from slices of
+184 x 102 um.
+
+The built outline follows from the slice's size (229.014 x 127.17 um) and the rules below, which
+flow/top/floorplan.tcl applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - size
+   * - four slices, three 8 um channels and two 10 um edges
+     - 4 x 229.014 + 3 x 8 + 2 x 10 = 960.06 um
+   * - width rounded up to the last bump column
+     - 987.5 um (27.44 um added)
+   * - slices centred, on the 0.144 um column step
+     - columns at x = 23.76 um and every 237.01 um
+   * - lower edge of 8 um on the 0.27 um row grid
+     - 8.1 um
+   * - south slices, then a gap of 0.54 um
+     - up to 135.81 um
+   * - spine of 370 rows
+     - 99.9 um, up to 235.71 um
+   * - a gap of 0.54 um, the north slices and an 8 um edge, on the row grid
+     - 371.52 um
+   * - die
+     - 987.5 x 371.52 um = 366,876 um2
+   * - bump array
+     - 20 columns by 7 rows, 140 bumps
+
+The bump array is fixed to the die origin, with bump centres at 25 + 50k um in both directions, so the
+block keeps its place on the package map. At the least width of 960.06 um the last whole column would
+stand at x = 925 um, 39 um inside the east slices, and their outer strip would draw its current from one
+side only, while the first column stands 1.2 um inside the west slices. The width is therefore rounded up
+until the next column's 25 um pad (centre 975 um) ends at the die's edge. The end columns then stand at
+25 and 975 um, against slice edges at 23.76 and 963.85 um. The height is not rounded. Its seventh row (centre 325 um) stands 38 um inside the
+north slices' outer edge, an eighth row would need 16 um more height, and the drop with seven rows stays
+under the limit (the top's sign-off run). The spine's 370 rows are the upper end of the
+90 to 100 um that the bus count needs. They are set by routing tracks, not cell area: the routed spine
+holds 16,012 um2 of cells in its 96,650 um2 of rows (the top's sign-off run), and global routing ends
+without overflow.
 
 The ring's entry stage sits at the spine's west end, its middle stage at the center and its exit stage at
 the east end. Top signals use M2 to M7, and M8, M9 and the bump layer carry supply only.
@@ -384,8 +424,114 @@ Budgets
      - at most 10 um (8 planned)
      - project script
    * - cells
-     - slice 24,000, top 17,000 (estimates; 25,000 to 35,000 expected at the top)
-     - first synthesis
+     - slice 24,000, top 17,000 (the hand-off sheet's estimates; 25,000 to 35,000 expected at the
+       top), corrected below
+     - synthesis of the frozen RTL
+
+Size of the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates of 24,000 cells for a slice and 17,000 for the top came before the RTL. Synthesis of the
+frozen RTL gives 44,352 cells for the slice and 37,731 for the top, or 392,027 for the whole block with
+its eight slices, and these are the planned sizes. ``make cell-breakdown`` counts the cells by unit from
+a second synthesis in which every module keeps its borders. Logic is then not shared across them, so
+its totals lie 1.3% (slice) and 8.6% (top) above the flow's flat netlists. Registers are flip-flops.
+
+.. list-table:: gsu_slice
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - other cells
+     - cells
+   * - walker (``u_walker``)
+     - 3,410
+     - 10,440
+     - 13,850
+   * - landing buffer (``u_landing``)
+     - 2,621
+     - 8,645
+     - 11,266
+   * - sampler (``u_sampler``)
+     - 2,711
+     - 5,791
+     - 8,502
+   * - slice level: configuration, port registers (512-bit read data, feature row) and seed FIFO
+     - 2,148
+     - 4,460
+     - 6,608
+   * - remap (``u_remap``)
+     - 993
+     - 3,671
+     - 4,664
+   * - hash (``u_hash``) and feature clock gate
+     - 0
+     - 40
+     - 40
+   * - total with borders kept
+     - 11,883
+     - 33,047
+     - 44,930
+   * - flat netlist of the flow
+     - 11,883
+     - 32,469
+     - 44,352
+
+.. list-table:: gsu_top
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - other cells
+     - cells
+   * - request crossbar (``u_xbar_req``)
+     - 6,681
+     - 5,125
+     - 11,806
+   * - feature merge (``u_feat_merge``)
+     - 4,750
+     - 2,329
+     - 7,079
+   * - response crossbar (``u_xbar_rsp``)
+     - 2,841
+     - 3,069
+     - 5,910
+   * - ring (``u_ring``)
+     - 1,584
+     - 3,696
+     - 5,280
+   * - AXI ports (``u_axi_port_0``, ``u_axi_port_1``)
+     - 2,666
+     - 2,334
+     - 5,000
+   * - dispatcher (``u_dispatch``)
+     - 791
+     - 1,497
+     - 2,288
+   * - edge merge (``u_edge_merge``)
+     - 1,348
+     - 863
+     - 2,211
+   * - registers block (``u_regs``)
+     - 610
+     - 660
+     - 1,270
+   * - top level: reset stages, reset synchronizer, nine reset bypasses and glue
+     - 12
+     - 125
+     - 137
+   * - total with borders kept
+     - 21,283
+     - 19,698
+     - 40,981
+   * - flat netlist of the flow
+     - 21,283
+     - 16,448
+     - 37,731
+
+Layout adds scan, the clock trees, port buffers and timing repair. The slice's sign-off run counts
+51,902 placed cells and the top's 113,167, of which about 32,700 are hold buffers and 26,600 repair
+buffers on the spine's long wires (the runs of record, 040443b and 696f1da).
 
 RTL freeze
 ----------
