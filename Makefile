@@ -17,7 +17,7 @@ include flow/ir_map.mk
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_pulse reset_fabric backpressure errors review
 UNIT_BENCHES := gsu_remap gsu_xbar gsu_slice gsu_roundtrip
 
-.PHONY: help lint bench unit ci signoff signoff-slice signoff-top early handoff clean
+.PHONY: help lint bench unit ci signoff signoff-slice signoff-top early clean
 
 help:
 	@echo "targets: lint bench unit model slice-place slice-finish top-place top-route ci signoff handoff"
@@ -70,24 +70,8 @@ signoff:
 	$(MAKE) -k own-checks; rc2=$$?; \
 	cat $(SIGNOFF_TIMES); exit $$(( rc | rc2 ))
 
-# views for chip integration
-HANDOFF := build/handoff
-
-handoff: slice-views top-finish top-views
-	mkdir -p $(HANDOFF)
-	cp $(SLICE_RESULTS)/final.gds $(HANDOFF)/gsu_slice.gds
-	cp $(SLICE_RESULTS)/$(SLICE).lef $(HANDOFF)/gsu_slice.lef
-	cp $(SLICE_LIBS) $(HANDOFF)/
-	cp $(SLICE_RESULTS)/final.v $(HANDOFF)/gsu_slice.v
-	cp $(SLICE_RESULTS)/final.spef $(HANDOFF)/gsu_slice.spef
-	python3 scripts/pin_order.py $(SLICE_RESULTS)/$(SLICE).lef --macro $(SLICE) > $(HANDOFF)/gsu_slice.pins
-	cp $(TOP_RESULTS)/final.gds $(HANDOFF)/gsu_top.gds
-	cp $(TOP_RESULTS)/$(TOP).lef $(TOP_VIEW_LIBS) $(HANDOFF)/
-	python3 scripts/pin_order.py $(TOP_RESULTS)/$(TOP).lef --macro $(TOP) > $(HANDOFF)/gsu_top.pins
-	cp $(TOP_RESULTS)/final.v $(HANDOFF)/gsu_top.v
-	cp $(TOP_RESULTS)/eco.spef $(HANDOFF)/gsu_top.spef
-	cp constraints/gsu_slice.func.sdc constraints/gsu_slice.shift.sdc constraints/gsu_top.func.sdc \
-		constraints/gsu_top.shift.sdc $(HANDOFF)/
+include flow/handoff.mk
+include flow/integration.mk
 
 early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
 	signoff run signoff/gsu_slice.toml --early $(SLICE_RESULTS)/place.def
