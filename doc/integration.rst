@@ -26,18 +26,105 @@ slice ``gsu_slice``. ``make handoff`` collects the views into build/handoff:
    * - gsu_top.func.sdc, gsu_top.shift.sdc, gsu_slice.func.sdc, gsu_slice.shift.sdc
      - the constraints of both modes
 
-Placement and routing
+The tables below are written by ``make integration-tables`` from the built layouts, the constraints
+and the sign-off reports, and each names the runs it was read from.
+
+Outline and placement
 ---------------------
 
-The block is 987.5 x 371.52 um. The AXI4 read ports and the AHB-Lite port are on the north edge (port 0
-over the west half, port 1 over the east half, AHB at the center), the seed and output streams and the
-scan ports on the south edge, ``ring_in`` on the west edge and ``ring_out`` on the east edge, at the
-height of the spine. Signals of the block use M2 to M7. M8, M9 and the Pad layer carry supply only, and
-the chip's routing above the block may use no layer below M8 over it.
+The block is 987.5 x 371.52 um. It stands beside the NoC port of its HBM stack with its north edge
+facing the port, because both AXI4 read ports and the AHB-Lite port have their pins on that edge. The
+block is delivered for placement in R0, with its origin on a point of the package's 50 um bump grid,
+because the bump array is fixed to the block's origin (see `Bumps`_). A mirrored or rotated block
+would need a bump map of its own, and a mirror about the vertical axis or a rotation by 180 degrees
+would also swap VDD and VSS on the checkerboard.
+
+.. include:: integration/outline.rst
 
 The slice is 229.01 x 127.17 um. Every signal pin is on its long lower edge, on M3 and M5, and its
 supply pins are its M6 straps. One abstract serves all eight instances. North slices are placed R0 and
 south slices MX, so every pin edge faces the spine.
+
+Pins
+----
+
+Every signal pin of the block lies on an edge. The AXI4 read ports are on the north edge, port 0 west
+of the centre and port 1 east of it, with the AHB-Lite port between them. The seed and output streams,
+``rst_n``, ``test_mode`` and the scan ports are on the south edge. ``ring_in`` enters on the west edge
+and ``ring_out`` leaves on the east edge, at the height of the spine. gsu_top.pins gives every pin
+with its layer and position.
+
+.. include:: integration/pins.rst
+
+Port timing
+-----------
+
+The port delays are the chip's share of each path. A maximum input delay is the time that the chip's
+side may take from the clock edge to the port, and a maximum output delay the time that it needs from
+the port to the next edge. They are counted from the clock's mean arrival at the block's registers, so
+the chip's tree must deliver the edge to its own registers at that time (see `Clocks`_). Minimum delays
+are 0, so each side meets hold with its own part of the path.
+
+.. include:: integration/port_timing.rst
+
+.. include:: integration/port_drive.rst
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge and ``hclk`` at the centre of the north edge, both on
+M5 in the middle channel between the slices. The two clocks are asynchronous to each other.
+
+.. include:: integration/clock_ports.rst
+
+The insertion delay below runs from each clock port to the block's sinks, with every slice linked.
+The chip's tree must reach the port that much earlier than its own registers at the other end of the
+port paths. The port delays count from the mean arrival at the top's own registers. The slices'
+registers see ``clk`` earlier than the top's (the last two columns), and the paths between them are
+timed in the block's flat timing.
+
+.. include:: integration/clock_insertion.rst
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - reset
+     - function
+     - rule
+   * - ``rst_n``
+     - core reset and ARESETn of both AXI4 read ports, asserted asynchronously and released through
+       the block's reset synchronizer
+     - Hold it low for at least two rising edges of ``clk``, with ``clk`` running. The NoC port must
+       be reset with it and drop the responses to reads issued before the reset.
+   * - ``hresetn``
+     - register reset (AHB HRESETn), the synchronous reset of the register file
+     - Release it synchronously to ``hclk``, as AMBA requires. It acts at a rising edge of ``hclk``.
+   * - ``test_mode``
+     - held at 1 in test mode
+     - Both resets then act straight from their pins, and ``rst_n`` resets the ports at the first
+       edge.
+
+The interface specification gives what each reset does to the ports and registers.
+
+Streams
+-------
+
+The receiver of ``m_edge`` and ``m_feat`` must keep accepting feature rows while it waits for the edge
+stream, because a full landing buffer stops inserts and therefore edge records. The edge stream never
+waits for the feature stream.
+
+Bumps
+-----
+
+The supply enters through the block's own bumps, which sit on an array fixed to its origin so that
+the block keeps its place on the package map. The package's VDD and VSS bumps must stand at the
+positions of doc/integration/bumps.csv.
+
+.. include:: integration/bumps.rst
 
 Power grid
 ----------
@@ -97,22 +184,47 @@ Power grid
      - 50
      - bump cells, VDD and VSS alternating in both directions
 
-The bumps sit on the 50 um array fixed to the die origin, with centers at (25 + 50 i, 25 + 50 j) um,
-and VDD where i + j is even. The spine has no M6 straps, so M6 stays free for the buses between the
-slices. The pitch values are those of the grid scripts in flow/slice/pdn.tcl and flow/top/pdn.tcl.
+Pitches are those of one net. VDD and VSS straps alternate at half the pitch. The spine has no M6
+straps, so M6 stays free for the buses between the slices. The widths and pitches are those of the
+grid scripts flow/slice/pdn.tcl and flow/top/pdn.tcl.
 
-Clocks, resets and interfaces
------------------------------
+Signals of the block use M2 to M7, and M8, M9 and the Pad layer carry supply only. The abstract
+gsu_top.lef obstructs every layer from M1 to Pad over the whole outline, so the chip routes no wire
+over the block and reaches it only at its edge pins and its bumps.
 
-``clk`` enters at the center of the south edge and ``hclk`` at the center of the north edge, both on
-M5 through the middle channel between the slices, and the two clocks are asynchronous to each other. ``rst_n`` is ARESETn of both AXI4 read ports: the NoC port must be reset with it and drop the
-responses to reads issued before the reset. ``hresetn`` must be released synchronously to ``hclk``, as
-AMBA requires. ``clk`` must run while ``rst_n`` is asserted.
+.. include:: integration/layers.rst
 
-The receiver of ``m_edge`` and ``m_feat`` must keep accepting feature rows while it waits for the edge
-stream, because a full landing buffer stops inserts and therefore edge records. The edge stream never
-waits for the feature stream.
+Power
+-----
 
-The ring ports take 500 ps at each edge, the AXI4 ports 560 ps, the AHB-Lite port 1.25 ns and the
-streams 440 ps, all counted from the mean clock arrival at the port registers. The interface
-specification gives the ports, registers and the rules at collisions and resets.
+The block has one supply, VDD at 0.7 V, with VSS as its return. Both sign-off runs measure power on
+the bench's peak run, from activity simulated without cell delays, so glitch power is left out. The top
+run counts each slice at the power of the slice's own run. The power at the sustained run has not been
+measured.
+
+.. include:: integration/power.rst
+
+IR drop
+-------
+
+Each level's sign-off analyses its own grid at the peak run's power, the slice fed at its M6 pins
+and the top at the M9 straps under its bumps, against 0.6% and 1.8%. These share the hand-off sheet's
+3% at 1.25 times the peak power, which is 2.4% at the peak power itself. The flat analysis solves the
+top with all eight slice grids and is judged against the 3% directly.
+
+.. include:: integration/ir.rst
+
+.. image:: slice_ir.png
+   :width: 400
+
+The slice's drop map from its sign-off run, against its limit of 0.6%.
+
+.. image:: top_ir.png
+   :width: 600
+
+The top's drop map from its sign-off run, against its limit of 1.8%.
+
+.. image:: flat_ir.png
+   :width: 600
+
+The flat drop map of the top and the eight slices at 1.25 times the peak power, against 3%.
