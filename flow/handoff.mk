@@ -48,7 +48,7 @@ handoff_inputs_$(TOP) := $(addprefix $(HANDOFF)/,$(SLICE).lef $(SLICE)_slow.lib 
 
 # Each mode's SDC as read against the routed netlist and its parasitics, once as sign-off reads it and
 # once without its driving cells, as the timing views are written. Written out, they need neither
-# the project's sources nor the sign-off command's helper.
+# the project's sources nor the sign-off command's SDC procedures.
 # $(call handoff_sdc,DESIGN,MODE,NAME,TIMING_MODEL)
 define handoff_sdc
 $(HANDOFF)/$(3): $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef constraints/$(1).$(2).sdc flow/handoff/sdc.tcl \
