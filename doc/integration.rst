@@ -34,10 +34,10 @@ Outline and placement
 
 The block is 987.5 x 371.52 um. It stands beside the NoC port of its HBM stack with its north edge
 facing the port, because both AXI4 read ports and the AHB-Lite port have their pins on that edge. The
-block is delivered for placement in R0, with its origin on a point of the package's 50 um bump grid,
-because the bump array is fixed to the block's origin (see `Bumps`_). A mirrored or rotated block
-would need a bump map of its own, and a mirror about the vertical axis or a rotation by 180 degrees
-would also swap VDD and VSS on the checkerboard.
+block is delivered for placement in R0, with its origin 25 um below and 25 um left of a bump centre of
+the package's 50 um array, because the bump array is fixed to the block's origin (see `Bumps`_). A
+mirrored or rotated block would need a bump map of its own, and a mirror about the vertical axis or a
+rotation by 180 degrees would also swap VDD and VSS on the checkerboard.
 
 .. include:: integration/outline.rst
 
