@@ -72,6 +72,8 @@ signoff:
 
 include flow/handoff.mk
 include flow/integration.mk
+include tools/power.mk
+include flow/power.mk
 
 early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
 	signoff run signoff/gsu_slice.toml --early $(SLICE_RESULTS)/place.def
