@@ -199,10 +199,15 @@ Power
 
 The block has one supply, VDD at 0.7 V, with VSS as its return. Both sign-off runs measure power on
 the bench's peak run, from activity simulated without cell delays, so glitch power is left out. The top
-run counts each slice at the power of the slice's own run. The power at the sustained run has not been
-measured.
+run counts each slice at the power of the slice's own run.
 
 .. include:: integration/power.rst
+
+Sign-off measures the peak run only. At the sustained run the project's own estimate
+(``make sustained-power``, runs/sustained-power.rst) gives 397.4 mW for the whole block, 567.7 mA on
+each rail, against 416.0 mW by the same method at the peak run. It counts every SRAM as accessed each
+cycle, as sign-off does. The slices draw about the same at both runs, since most of their power is SRAM
+power, and the top's logic falls from 43.6 to 25.8 mW, with the features off.
 
 IR drop
 -------

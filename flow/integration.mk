@@ -1,5 +1,5 @@
 # tables of doc/integration.rst from the built layouts, the constraints and the sign-off reports
-INTEGRATION_RUN ?= the runs of record (slice 040443b, top 696f1da)
+INTEGRATION_RUN ?= the clean sign-off run of 57c9954
 
 .PHONY: integration-tables
 

@@ -867,7 +867,6 @@ def power_table(signoff, out, run):
         row("``gsu_top`` logic alone (top sign-off run)", top_own),
         row(f"{slices} slices as the top run counts them", eight),
         row("whole block (top sign-off run)", [a + b for a, b in zip(top_own, eight)]),
-        ["whole block at the sustained run"] + ["not yet measured"] * 6,
     ]
     if abs(sum(top_own) + sum(eight) - top["total"]) > 0.01:
         fail(f"the top run's {top['total']:.3f} mW is not its logic plus {slices} slices")
