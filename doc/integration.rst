@@ -65,6 +65,11 @@ the port to the next edge. They are counted from the clock's mean arrival at the
 the chip's tree must deliver the edge to its own registers at that time (see `Clocks`_). Minimum delays
 are 0, so each side meets hold with its own part of the path.
 
+The SRAMs have timing views at the typical corner only, and the top is timed with the slices' Liberty
+views, so timing figures that rest on either are estimates. This holds for the block's own Liberty
+views and for the slack that sign-off gives at the top. The flat timing of all eight slice netlists
+(runs/flat-timing.rst) covers the second.
+
 .. include:: integration/port_timing.rst
 
 .. include:: integration/port_drive.rst
