@@ -530,8 +530,9 @@ its totals lie 1.3% (slice) and 8.6% (top) above the flow's flat netlists. Regis
      - 37,731
 
 Layout adds scan, the clock trees, port buffers and timing repair. The slice's sign-off run counts
-51,902 placed cells and the top's 113,167, of which about 32,700 are hold buffers and 26,600 repair
-buffers on the spine's long wires (the runs of record, 040443b and 696f1da).
+51,902 placed cells and the top's 113,167 (the clean sign-off run of 57c9954). By the names that the
+repairs give them, 3,563 of the slice's are hold buffers and 2,393 other repair buffers, and 32,693 and
+26,569 of the top's.
 
 RTL freeze
 ----------

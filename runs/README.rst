@@ -119,9 +119,31 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 16,012 (sign-off)
      - top-signoff-2.rst
+   * - clean-1 sign-off
+     - gsu_slice
+     - 57c9954
+     - ``make signoff`` from a fresh clone: GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - clean-signoff-1.rst
+   * - clean-1 sign-off
+     - gsu_top
+     - 57c9954
+     - the same run: GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - +0.030
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 16,012 (sign-off)
+     - clean-signoff-1.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
-sustained-throughput.rst.
+sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
 
 runs/signoff.csv is written by the sign-off command itself (``signoff run CONFIG --record``) and is
 not edited by hand. It holds the figures of the last full run of each level.
