@@ -168,48 +168,61 @@ DRC sample
 
 The top's drc check runs the kit's deck on a sample of the die's 3,762 windows of about 10 x 9.8 um
 (99 columns by 38 rows), 753 of them a run, and ``--seed`` draws another sample. Besides the clean
-run's own sample, the check ran alone on the same layout with ``--seed 2``
-(``signoff run signoff/gsu_top.toml --only drc --seed 2 -j 3 --out build/drc_seed2``, 7,160 s). Its
-verdict was PASS with no judged marker. ``scripts/drc_sample.py`` places each window of a run on the
-grid by its small shapes, counts the windows that each run added, and lists the markers by rule:
+run's own sample, the check ran alone on the same layout with three other seeds
+(``signoff run signoff/gsu_top.toml --only drc --seed N --out build/drc_seedN``): seed 2 at -j 3 in
+7,160 s, seed 3 at -j 12 in 3,226 s and seed 5 at -j 5 in 4,836 s, each beside other runs. Each gave
+PASS with no judged marker. ``scripts/drc_sample.py`` places each window of a run on the grid, counts
+the windows that each run added, and lists the markers by rule:
 
 .. code-block:: text
 
-   run                     windows  new windows  judged markers  stock markers
-   clean run (own sample)  753      753          0               743023
-   --seed 2                753      318          0               742068
-   union                   1071 of 3762 (28.5%)
+   run                     windows  new windows  moved to a free cell  judged markers  stock markers
+   clean run (own sample)  753      753          0                     0               743023
+   --seed 2                753      318          0                     0               742068
+   --seed 3                753      238          1                     0               754422
+   --seed 5                753      211          0                     0               748452
+   union                   1520 of 3762 (40.4%)
 
-The samples overlap far more than two independent draws would (435 shared windows against about 150),
-so two more seeds left well under half of the die checked, and further seeds are running.
+The samples overlap far more than independent draws would (seed 2 shared 435 windows with the first
+sample, against about 150 expected), so four samples cover 40.4% of the die, short of the half that
+was asked for. A run with ``--seed 4`` was killed by the kernel for lack of memory while CI ran beside
+it, started again, and stopped at 471 of its 753 windows when the session's time ran short; it is not
+counted. The windows not yet checked stay open.
 
 All markers lie in the 17 rules that the command does not judge because stock blocks break them too:
 
 .. code-block:: text
 
-   rule             clean run   --seed 2
-   V7.M8.AUX.2      383139      384935
-   V5.M6.AUX.2      116439      115276
-   V4.M5.AUX.2       76961       76901
-   V2.M3.AUX.2       36513       35640
-   M1.S.2            31948       30789
-   V6.M7.AUX.2       30135       31219
-   LIG.S.4-5         31065       29933
-   M4.S.5            26289       26485
-   M5.S.5             9033        8906
-   GATE.S.1            715         814
-   V0.S.1              407         475
-   LIG.LISD.S.7        124         440
-   M4.S.3              133         132
-   M4.S.4              109         110
-   V1.S.4               10          10
-   LIG.SDT.S.8           2           2
-   GATE.ACTIVE.S.4       1           1
+   rule             own sample  --seed 2  --seed 3  --seed 5
+   V7.M8.AUX.2      383139      384935    385649    381728
+   V5.M6.AUX.2      116439      115276    117020    115982
+   V4.M5.AUX.2       76961       76901     78854     79011
+   V2.M3.AUX.2       36513       35640     36814     37569
+   M1.S.2            31948       30789     32698     32296
+   V6.M7.AUX.2       30135       31219     32768     32266
+   LIG.S.4-5         31065       29933     31687     31388
+   M4.S.5            26289       26485     27687     27193
+   M5.S.5             9033        8906      9188      9046
+   GATE.S.1            715         814       770       968
+   V0.S.1              407         475       490       422
+   LIG.LISD.S.7        124         440       512       320
+   M4.S.3              133         132       146       132
+   M4.S.4              109         110       126       118
+   V1.S.4               10          10        10        10
+   LIG.SDT.S.8           2           2         2         2
+   GATE.ACTIVE.S.4       1           1         1         1
 
-No marker lies in a rule outside that set, so nothing needed a fix. ``scripts/drc_sample.py`` fails if
-a run's window count differs from its report, if two windows fall on one grid cell, if the markers do
-not add up to the report's figures, or if the grid does not match the report's window count; it was
-seen to fail on a grid of 100 by 38.
+No marker lies in a rule outside that set, so nothing needed a fix.
+
+A window's stream holds every shape that touches it, long straps included, so the script places a
+window by the midpoint of its shapes under 1 um. A window outside the core holds only the small shapes
+of the core's edge, and the first version of the script failed on seed 3, where two windows fell on
+one cell at the west edge. Where two windows of a run meet on one cell, the one with the narrower
+extent now moves one cell towards the nearer die edge (one window in the four runs). The union is
+therefore an estimate at the die's edge. The script fails if a run's window count differs from its
+report, if a window has no small shape or no free cell, if the markers do not add up to the report's
+figures, or if the grid does not match the report's window count; it was seen to fail on a grid of
+100 by 38.
 
 What the run did not check
 --------------------------

@@ -15,11 +15,11 @@ import klayout.db as db
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
-def window_cell(path, width, height):
-    """Grid cell of a window stream, from the extent of its small shapes.
+def small_shapes(path):
+    """Extent of a window stream's shapes under 1 um on both sides.
 
-    A window holds every shape that touches it, long straps included, so only shapes under 1 um
-    on both sides mark where it lies."""
+    A window holds every shape that touches it, long straps included, so only small shapes mark
+    where it lies."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -35,7 +35,35 @@ def window_cell(path, width, height):
                 upper = max(upper, box.top)
     if left == math.inf:
         sys.exit(f"error: {path} has no small shape to place it by")
-    return math.floor((left + right) / 2 / width), math.floor((bottom + upper) / 2 / height)
+    return left, bottom, right, upper
+
+
+def place_windows(streams, width, height, columns, rows):
+    """Grid cell of each window: the cell of its small shapes' midpoint. A window outside the core
+    holds only the small shapes of the core's edge, so where two windows fall on one cell, the one
+    with the narrower extent moves one cell towards the nearer die edge."""
+    extents = {stream: small_shapes(stream) for stream in streams}
+    cells = {}
+    for stream, (left, bottom, right, upper) in extents.items():
+        cells[stream] = (math.floor((left + right) / 2 / width), math.floor((bottom + upper) / 2 / height))
+    moved = 0
+    taken = {}
+    for stream in sorted(streams, key=lambda name: -min(extents[name][2] - extents[name][0],
+                                                        extents[name][3] - extents[name][1])):
+        cell = cells[stream]
+        if cell in taken:
+            column, row = cell
+            edges = sorted([(column, (column - 1, row)), (columns - 1 - column, (column + 1, row)),
+                            (row, (column, row - 1)), (rows - 1 - row, (column, row + 1))])
+            free = [other for _, other in edges if other not in taken
+                    and 0 <= other[0] < columns and 0 <= other[1] < rows]
+            if not free:
+                sys.exit(f"error: {stream} falls on grid cell {cell} with {taken[cell]}, and no cell beside it is free")
+            cell = free[0]
+            moved += 1
+        taken[cell] = stream
+        cells[stream] = cell
+    return set(cells.values()), moved
 
 
 def main():
@@ -49,7 +77,7 @@ def main():
     width = args.die[0] / columns
     height = args.die[1] / rows
     covered = set()
-    print("run\twindows\tnew windows\tjudged markers\tstock markers")
+    print("run\twindows\tnew windows\tmoved to a free cell\tjudged markers\tstock markers")
     rules = {}
     for run in args.runs:
         report_path = os.path.join(run, "report.json")
@@ -68,12 +96,9 @@ def main():
         streams = glob.glob(os.path.join(run, "drc", "window*.gds"))
         if len(streams) != sampled:
             sys.exit(f"error: {len(streams)} window streams in {run}, the report says {sampled}")
-        cells = set()
-        for stream in streams:
-            cell = window_cell(stream, width, height)
-            if cell in cells:
-                sys.exit(f"error: {stream} falls on grid cell {cell} a second time")
-            cells.add(cell)
+        cells, moved = place_windows(streams, width, height, columns, rows)
+        if len(cells) != len(streams):
+            sys.exit(f"error: {run}: {len(streams)} windows on {len(cells)} grid cells")
         new = len(cells - covered)
         covered |= cells
 
@@ -92,7 +117,7 @@ def main():
             sys.exit(f"error: {report_path} lacks the drc figures")
         if sum(markers.values()) != judged + stock:
             sys.exit(f"error: {run}: {sum(markers.values())} markers listed, the report counts {judged + stock}")
-        print(f"{run}\t{len(cells)}\t{new}\t{judged}\t{stock}")
+        print(f"{run}\t{len(cells)}\t{new}\t{moved}\t{judged}\t{stock}")
     print(f"union\t{len(covered)} of {columns * rows} ({100.0 * len(covered) / (columns * rows):.1f}%)")
 
     print("rule\t" + "\t".join(args.runs))
