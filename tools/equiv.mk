@@ -17,6 +17,18 @@ slice-equiv: $(SLICE_EQUIV)/place.v $(SLICE_RESULTS)/1_synth.v tools/equiv.sh
 		--hint $(SLICE_RESULTS)/synth_stages --clock clk --remove-port scan_out --constant scan_en=0 \
 		--budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(SLICE_RTL)
 
+# the routed slice, clock tree, hold buffers and all, as it goes to the top and into the hand-off
+SLICE_EQUIV_FINAL := $(EQUIV_RESULTS)/$(SLICE)-final
+$(SLICE_EQUIV_FINAL)/final.v: $(SLICE_RESULTS)/final.odb flow/common/netlist.tcl
+	mkdir -p $(SLICE_EQUIV_FINAL)
+	RESULTS_DIR=$(SLICE_RESULTS) STAGE=final NETLIST=$@ $(call pnr,flow/common/netlist.tcl,$(SLICE_EQUIV_FINAL)/netlist.log)
+
+.PHONY: slice-equiv-final
+slice-equiv-final: $(SLICE_EQUIV_FINAL)/final.v $(SLICE_RESULTS)/1_synth.v tools/equiv.sh
+	tools/equiv.sh --top $(SLICE) --out $(SLICE_EQUIV_FINAL) --netlist $(SLICE_EQUIV_FINAL)/final.v \
+		--hint $(SLICE_RESULTS)/synth_stages --clock clk --remove-port scan_out --constant scan_en=0 \
+		--budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) $(SLICE_RTL)
+
 # the slices are compared at their pins; their Liberty view, which synthesis read too, defines
 # them for the inner stages as well, without which the stages are left out as hints
 top-equiv: $(TOP_RESULTS)/1_synth.v tools/equiv.sh
