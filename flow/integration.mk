@@ -1,5 +1,5 @@
 # tables of doc/integration.rst from the built layouts, the constraints and the sign-off reports
-INTEGRATION_RUN ?= the clean sign-off run of 57c9954
+INTEGRATION_RUN ?= the release run of 03f3fd0
 
 .PHONY: integration-tables
 

@@ -141,6 +141,28 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 16,012 (sign-off)
      - clean-signoff-1.rst
+   * - release-1 sign-off
+     - gsu_slice
+     - 03f3fd0
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone: GDS, full sign-off at the release bars, SIGNOFF PASS, own checks pass, ``make handoff`` passes
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - release-1.rst
+   * - release-1 sign-off
+     - gsu_top
+     - 03f3fd0
+     - the same run: GDS, full sign-off at the release bars, SIGNOFF PASS, own checks pass, ``make handoff`` passes
+     - +0.030
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 16,012 (sign-off)
+     - release-1.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
