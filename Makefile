@@ -75,6 +75,7 @@ include flow/integration.mk
 include tools/power.mk
 include flow/power.mk
 include flow/classes.mk
+include flow/wire_rc.mk
 
 early: $(SLICE_RESULTS)/place.def $(TOP_RESULTS)/1_synth.v
 	signoff run signoff/gsu_slice.toml --early $(SLICE_RESULTS)/place.def
