@@ -172,3 +172,94 @@ Own review
      - low
      - None: uniform traffic spreads over eight destinations, and the sustained run meets its target.
      - the crossbar model; ``test=sustained``
+
+Review of the top's scan order and clock tree
+---------------------------------------------
+
+Release 1.1 stitches the top's chains a second time after the clock tree and changes the top's tree.
+An independent review with no part in the change read the proposal before it entered the flow, with
+a trial layout of the new scan order (same netlist, floorplan and placement as release 1.0). The review
+traced every chain of that layout, ran the scan shift simulation on it (80 chains, pass) and found no
+failure of shift or functional mode. The findings below are the gaps it found, with what was
+changed. Layout runs are named as in runs/top-buffering.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The Scan section said that chains are stitched by location after the first placement, which no
+       longer holds at either level.
+     - medium
+     - The section describes both passes, the order inside a leaf and the limit of 1,500 flops.
+     - this document; ``make scan-sim`` on the release layout
+   * - C2
+     - The new stitch connected ``scan_out`` straight to the last QN net and left its buffer to the
+       limit repair. At ``scan_in[64]`` it stopped at an inverter pair of the earlier repair, deleted it
+       and left the port on an SI pin until the repair rebuilt it. Its net release would also delete a
+       port buffer that is held against changes.
+     - medium
+     - Each chain leaves through a ``scan_out`` buffer of its own, held against changes, as in the slice.
+       The chain head passes buffers and inverter pairs, and no cell held against changes is deleted.
+       The slice's stitch is left as it is, so the slice's layout stays that of release 1.0, and the top
+       keeps its own copy of the helper procedures.
+     - candidate layout: every port buffered (sign-off ``electrical``), ``make scan-sim``
+   * - C3
+     - The top's second pass had no check of the chain limit. Leaves are dealt whole, so a chain can
+       exceed the even share by up to a leaf, and the limit would be crossed with about 21,500 ``clk``
+       flops without any error before the scan simulation.
+     - low
+     - The stitch stops with an error when a chain would exceed 1,500 flops.
+     - the stitch itself; ``make scan-sim`` with its length limit
+   * - C4
+     - Neither the placement nor the clock tree stage depended on the stitch script, so an edit to it
+       rebuilt nothing.
+     - low
+     - Both stages depend on it.
+     - ``make -n`` after an edit of the script
+   * - C5
+     - The proposal kept the tree because settings left the latency within 5%. The figures were not
+       that close, the 60 and 80 ps bounds built one tree, the tree builder itself reported that its
+       reserve of 66 ps used up the 30 ps bound, and no variant was taken past the clock tree stage.
+     - medium
+     - Four trees were taken through global routing and routing (runs/top-buffering.rst). The 60 ps
+       bound cut the hold buffers of both stages from 18,523 to 11,084 and the overflow from 41,347 to
+       31,449, so the top's tree takes it. Larger clusters and a 100 ps bound did less.
+     - runs/top-buffering.rst, the candidate and release runs
+   * - C6
+     - The wire calibration was fitted and judged on one layout, from detailed routes, while the
+       repairs estimate from global routes. The slew misses seen after routing sat on hold buffers that
+       the hold repair added after the limit repair, which no margin or fit would cure.
+     - medium
+     - The fit was repeated on a second layout and agreed within 7% per layer. Used in the routing
+       stage with a 20% margin, it raised the buffers of that stage from 3,373 to 4,801 and the overflow
+       to 76,568, so the flow keeps the platform's values and its margin. The routing stage repairs the
+       limits again after its hold repair.
+     - runs/top-buffering.rst; sign-off ``electrical``
+   * - C7
+     - The new order changes the chains' lengths and inversion counts (chain 64: 1,502 to 1,507
+       inversions), so a chain list or pattern set made from release 1.0 no longer applies.
+     - low
+     - The scan shift simulation traces the chains from each netlist, and the release record says that
+       the chain list changed.
+     - ``make scan-sim`` on the release layout
+   * - C8
+     - The cost in wire went unreported. QN hops at placement grew from 48.7 to 69.5 mm, total routed
+       wire rose by 1%, and 1,335 hops still join different clock gates, 946 of them padded.
+     - low
+     - Reported in runs/top-buffering.rst. Ordering the leaves of a chain by their clock gate was not
+       tried.
+     - runs/top-buffering.rst
+   * - C9
+     - The proposal put most of the remaining hold padding on paths from slices 4 and 5. Of the 18,724
+       hold buffers of the trial layout, 13,510 end at D pins but only 6,315 are launched from those
+       slices. Ports account for 3,891 before outputs, 2,043 behind the read data inputs and 1,592
+       behind ``ring_in``.
+     - low
+     - runs/top-buffering.rst gives the split.
+     - ``make cell-classes``

@@ -237,9 +237,14 @@ own reset, which is how a core reset alone gets the configuration back. The stat
 Scan
 ----
 
-Chains are split by clock domain, stay under about 1,500 flops and are stitched by location after the
-first placement. Each slice has eight chains, and the top has fifteen ``clk`` chains and one ``hclk``
-chain. No chain ends on the first stage of a synchronizer. The slice declares its scan ports in its RTL so
+Chains are split by clock domain and stay under 1,500 flops. Each slice has eight chains, and the top
+has fifteen ``clk`` chains and one ``hclk`` chain. They are stitched by location after the first
+placement and again once the clock tree stands. In the second pass a chain takes the flops of one leaf
+of the tree (a leaf buffer, or a clock gate that drives flops itself) one after the other and enters
+each leaf once, and the leaves are dealt to the chains of their domain in order of x. A hop inside a
+leaf meets hold without padding. No chain crosses a clock domain, so no lockup latch is used, and the
+hold repair pads the hops between leaves where their skew needs it. Each chain leaves through a buffer
+of its own at its ``scan_out`` port. No chain ends on the first stage of a synchronizer. The slice declares its scan ports in its RTL so
 that its abstract and RTL agree.
 
 Floorplan

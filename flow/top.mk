@@ -70,10 +70,10 @@ $(TOP_RESULTS)/bumps.odb: $(TOP_RESULTS)/floorplan.odb flow/top/bumps.tcl
 $(TOP_RESULTS)/pdn.odb: $(TOP_RESULTS)/bumps.odb flow/top/pdn.tcl
 	$(top_env) $(call pnr,flow/top/pdn.tcl,$(TOP_RESULTS)/pdn.log)
 
-$(TOP_RESULTS)/place.odb: $(TOP_RESULTS)/pdn.odb flow/top/place.tcl
+$(TOP_RESULTS)/place.odb: $(TOP_RESULTS)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl
 	$(top_env) $(call pnr,flow/top/place.tcl,$(TOP_RESULTS)/place.log)
 
-$(TOP_RESULTS)/cts.odb: $(TOP_RESULTS)/place.odb flow/top/cts.tcl
+$(TOP_RESULTS)/cts.odb: $(TOP_RESULTS)/place.odb flow/top/cts.tcl flow/top/scan_stitch.tcl
 	$(top_env) $(call pnr,flow/top/cts.tcl,$(TOP_RESULTS)/cts.log)
 
 $(TOP_RESULTS)/route.odb: $(TOP_RESULTS)/cts.odb flow/top/route.tcl

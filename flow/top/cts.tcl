@@ -13,14 +13,19 @@ set_wire_rc -clock -layer M5
 # The slices' views give the insertion delay behind their clock pins (max_clock_tree_path), and the
 # tree balances the top's registers against the slices' registers with it.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  {*}[options_for clock_tree_synthesis]
+  {*}[options_for top_clock_tree_synthesis]
 set_propagated_clock [all_clocks]
+
+set scan_by_leaf 1
+source $::env(FLOW_DIR)/top/scan_stitch.tcl
 
 # port budgets now count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# some hops of the new chains lengthen a QN net past the slew limit
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_hold 0
 detailed_placement
