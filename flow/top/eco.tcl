@@ -43,12 +43,16 @@ proc report_mode {mode label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# release 1.0 closed hold at FF with 6.1 ps to spare, so the repair aims a little beyond it
+set hold_target 8
+
 proc needs_repair {} {
+  global hold_target
   set missed 0
   foreach mode {func shift} {
     read_mode $mode
     foreach corner {slow fast} {
-      if {[worst_slack -min -corner $corner] < 0} {
+      if {[worst_slack -min -corner $corner] < $hold_target} {
         set missed 1
       }
     }
@@ -97,9 +101,9 @@ for {set round 1} {$round <= $rounds && [needs_repair]} {incr round} {
   repair_timing -setup -setup_margin 20
 
   # hold in each mode, at both corners
-  repair_hold 2
+  repair_hold $hold_target
   read_mode shift
-  repair_hold 2
+  repair_hold $hold_target
   read_mode func
   detailed_placement
   check_placement

@@ -22,6 +22,11 @@ repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 repair_hold 2
+
+# hold buffers put on long nets can miss the slew limit again
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 35 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 report_tns
