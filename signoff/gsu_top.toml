@@ -97,3 +97,12 @@ from = ["rst_n"]
 to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
 modes = ["func"]
 reason = "core reset: asserted at once, released through the synchronizer; test mode bypasses it after the distribution registers"
+
+# release 1.1: the top's repair buffering recovered
+[[goal]]
+figure = "cell_area_um2"
+max = 14000
+
+[[goal]]
+figure = "power_mw"
+max = 408

@@ -1,0 +1,188 @@
+Repair buffering of the top level
+=================================
+
+Release 1.0's top (commit 03f3fd0) placed 113,167 cells on 37,731 synthesized ones, and most of the
+growth was repair buffering. The runs below were made to recover it for release 1.1 with the RTL,
+netlist, floorplan and placement of release 1.0. Each was judged at the clock tree or routing stage on
+the hold and buffer counts, the overflow and the worst slack, and only the last candidate was
+finished and timed by sign-off. Cells and areas come from ``make cell-classes`` (areas at SS from the
+Liberty files), power from sign-off's power check alone (``--only power``, peak run, top logic
+without the slices).
+
+Cells by class
+--------------
+
+Release 1.0 rebuilt from its commit (its layout equals the release run's, 113,167 cells) against the
+candidate of commit 0e1e39b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells, 1.0
+     - cells, candidate
+     - area um2, 1.0
+     - area um2, candidate
+     - power mW, 1.0
+     - power mW, candidate
+   * - scan flops
+     - 21,275
+     - 21,275
+     - 7,762.0
+     - 7,768.8
+     - 8.23
+     - 8.25
+   * - hold buffers
+     - 32,693
+     - 13,022
+     - 2,440.1
+     - 1,020.9
+     - 1.98
+     - 1.82
+   * - rebuffer
+     - 26,569
+     - 26,997
+     - 2,272.1
+     - 2,325.7
+     - 15.94
+     - 15.71
+   * - slew buffers
+     - 11,265
+     - 13,589
+     - 989.9
+     - 1,217.5
+     - 5.90
+     - 6.94
+   * - clock buffers
+     - 1,900
+     - 1,728
+     - 294.0
+     - 227.3
+     - 4.81
+     - 4.19
+   * - port buffers
+     - 3,245
+     - 3,245
+     - 283.9
+     - 283.9
+     - 2.33
+     - 2.29
+   * - other logic and clock gates
+     - 16,220
+     - 16,202
+     - 1,970.8
+     - 1,981.2
+     - 3.02
+     - 3.04
+   * - total
+     - 113,167
+     - 96,058
+     - 16,012.7
+     - 14,825.2
+     - 42.21
+     - 42.25
+
+Hold buffers by the pin their chain ends at: SI 15,457 to 1,567, D 12,689 to 7,813, other logic and
+ports 4,547 to 3,642.
+
+Causes and changes
+------------------
+
+Scan order (confirmed). Half of release 1.0's hold buffers padded SI pins, because the chains were
+stitched by location before the clock tree and neighbours sat on different leaves and gates. The
+chains are now stitched again once the tree stands, leaf by leaf (doc/spec.rst, Scan). On the trial
+layout with this change alone the hold buffers fell from 32,693 to 18,724. The cost is in wire: QN
+hops at placement grew from 48.7 to 69.5 mm, and the overflow after the routing stage's incremental
+route rose from 37,065 to 41,347.
+
+Clock tree (confirmed in part). With a skew bound of 30 ps the tree builder kept 66 ps back for
+legalizing and routing (CTS-0911) and reported that this used up the bound. A bound of 60 ps gives a
+tree of 1,696 instead of 1,856 buffers, latency 398 to 730 ps at SS by its own estimate (423 to 765
+before), and far less hold repair. The depth stayed at 7 to 21 levels, and no setting tried lowered
+the insertion delay to the slices (table below). The paths from the slices into the merges still
+need hold padding at FF, where the top's tree, rich in wire, scales less than the slices' own.
+
+Wire estimate (refuted as the cause). ``make wire-calibration`` fitted per-layer R and C to the
+extraction on two layouts. The platform's values read long signal nets 14 to 16% low in capacitance
+and 8 to 9% high in resistance, but the spread between nets (5th percentile -19% after the fit)
+follows coupling, which per-layer values cannot carry. Used in the routing stage with a 20% slew
+margin instead of 35%, the fit raised that stage's buffers from 3,373 to 4,801 and the overflow from
+41,347 to 76,568, so the flow keeps the platform's values and its margin. The slew misses seen after
+routing sat on hold buffers added after the limit repair, and the routing stage now repairs limits
+again after its hold repair.
+
+Spare slack (refuted). Power recovery of the repair (all paths or the 40% with most slack, setup
+margins of 10 to 30 ps) resized 20,000 to 31,000 cells for 4% of the cell area each time, and each
+time the repair took itself back because some paths fell under the margin.
+
+Runs
+----
+
+Judged at the stage named. Hold buffers are those inserted by the clock tree stage and by the routing
+stage's repair. Overflow is after the routing stage's incremental global route. Slack is the
+router's own after extraction, before the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage
+     - hold buffers, tree / routing
+     - overflow
+     - setup, hold after routing (ps)
+   * - r10
+     - release 1.0 rebuilt
+     - GDS
+     - 11,804 / 18,316
+     - 37,065
+     - -11.5, -2.9
+   * - exp1
+     - scan order by leaf
+     - GDS
+     - 5,196 / 13,327
+     - 41,347
+     - -46.5, -0.6
+   * - skew60
+     - exp1 and a 60 ps skew bound
+     - routing
+     - 4,359 / 6,725
+     - 31,449
+     - 0.0, -2.0
+   * - skew100
+     - exp1 and a 100 ps bound (the same tree as 60 ps)
+     - routing
+     - 4,877 / 8,458
+     - 32,970
+     - 0.0, +0.1
+   * - clus64
+     - exp1 and clusters of up to 64 sinks, 100 um
+     - routing
+     - 4,568 / 10,490
+     - 32,207
+     - 0.0, -10.1
+   * - s60c64
+     - both
+     - routing
+     - 3,600 / 12,726
+     - 35,970
+     - -13.1, -7.7
+   * - cal
+     - exp1 and the fitted wire values, 20% slew margin
+     - routing
+     - 5,196 / 13,974
+     - 76,568
+     - -57.9, +4.5
+   * - candidate
+     - scan order, 60 ps bound, review fixes, second limit repair, ECO hold aim 8 ps
+     - GDS
+     - 4,877 / 8,458
+     - 32,989
+     - 0.0, -1.5
+
+At the clock tree stage alone, clusters of 32 sinks (latency 458 to 813 ps), a buffer distance of
+150 um (no change), ``-may_skew 80`` and ``-useful_skew 60`` (no change) and a tree without the slices'
+insertion delay (11,102 hold buffers at the tree stage) were rejected. The skew60 and skew100 runs
+built one tree. The candidate's repairs followed skew100's exactly, while skew60, which still lacked
+the review's fixes to the stitch (a ``scan_out`` buffer for each chain, repeaters kept at the chain
+head), came out 1,700 hold buffers lower. The repairs respond this strongly to small changes.
