@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-The release run of commit 03f3fd0, tagged v1.0. Its layouts, figures and own-check results equal
+The release run of commit 03f3fd0. Its layouts, figures and own-check results equal
 those of the clean run of 57c9954 (clean-signoff-1.rst).
 
 The run

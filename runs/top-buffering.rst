@@ -111,9 +111,20 @@ margin instead of 35%, the fit raised that stage's buffers from 3,373 to 4,801 a
 routing sat on hold buffers added after the limit repair, and the routing stage now repairs limits
 again after its hold repair.
 
-Spare slack (refuted). Power recovery of the repair (all paths or the 40% with most slack, setup
-margins of 10 to 30 ps) resized 20,000 to 31,000 cells for 4% of the cell area each time, and each
-time the repair took itself back because some paths fell under the margin.
+Spare slack (refuted). Power recovery in the repair, run once in the routing stage (all paths, 30 ps
+setup margin) and four times in the ECO (all paths at 25 and 15 ps, the 40% of paths with most slack
+at 20 and 10 ps), resized 24,000 to 31,000 cells for about 4% of the cell area each time, and each
+time the repair took itself back because paths fell under its margin (the ECO runs ended at +22.4,
++6.6, +19.3 and +2.1 ps before it did).
+
+Placement estimate (measured, not taken). Long nets run mostly on M4 to M7, while the placement and
+clock tree stages estimate every wire with the platform's one signal value (0.0323 kohm/um,
+0.173 fF/um). With the length-weighted average of the fitted values instead (0.0185 kohm/um,
+0.196 fF/um) in both stages, the placement stage's limit repair inserted 6,881 buffers instead of
+9,672, and the finished layout (run wrc) had 90,323 cells and 14,635 um2 (rebuffers 21,231), with
+top logic power of 42.33 mW and ECO slacks of +19.9 ps setup, +25.1 ps and +8.5 ps hold. It came
+after the clean run of the candidate had started and saves 1.3% of the cell area with no power gain,
+so it was left for a later candidate.
 
 Runs
 ----
@@ -179,6 +190,12 @@ router's own after extraction, before the ECO.
      - 4,877 / 8,458
      - 32,989
      - 0.0, -1.5
+   * - wrc
+     - candidate and the fitted placement estimate
+     - ECO
+     - 4,453 / 8,197
+     - none reported
+     - 0.0, +5.5
 
 At the clock tree stage alone, clusters of 32 sinks (latency 458 to 813 ps), a buffer distance of
 150 um (no change), ``-may_skew 80`` and ``-useful_skew 60`` (no change) and a tree without the slices'
@@ -186,3 +203,15 @@ insertion delay (11,102 hold buffers at the tree stage) were rejected. The skew6
 built one tree. The candidate's repairs followed skew100's exactly, while skew60, which still lacked
 the review's fixes to the stitch (a ``scan_out`` buffer for each chain, repeaters kept at the chain
 head), came out 1,700 hold buffers lower. The repairs respond this strongly to small changes.
+
+The candidate's sign-off timing (``--only slack,electrical,clocks``, and power alone) gave top setup
++71.2 ps at SS (release 1.0: +29.8 ps), hold +16.8 ps at SS (+21.6 ps) and +10.1 ps at FF (+6.1 ps),
+in both modes, with every limit met. The SS hold is thinner: its worst path runs from
+``m1_axi_rdata[16]`` into ``u_axi_port_1.r_data[16]`` in shift mode, whose clock comes 85 ps after that of
+the register the port budget is timed from. The ECO's hold aim applies at both corners, so raising
+it to 22 ps would also pad every end under 22 ps at FF. That was not tried, and the SS figure stays a
+listed miss. The worst setup
+path of release 1.0, ``m_feat_tready`` into ``u_feat_merge``, still carries three hold buffers
+(138 ps) for the shorter paths into the same register, at +85.2 ps. Hold repair at shared endpoints
+still costs setup there, and no change here addressed it.
+
