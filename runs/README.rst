@@ -163,6 +163,50 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 16,012 (sign-off)
      - release-1.rst
+   * - r10
+     - gsu_top
+     - 8f6d7fe
+     - release 1.0 rebuilt from its commit: GDS, sign-off power alone
+     - -0.012 (routed), +0.015 (ECO)
+     - -0.044 (routed)
+     - +0.022 / +0.006 (ECO)
+     - 37,065
+     - 0
+     - 16,013
+     - top-buffering.rst
+   * - exp1
+     - gsu_top
+     - 8f6d7fe and the leaf stitch
+     - GDS
+     - -0.047 (routed), +0.019 (ECO)
+     - -0.162 (routed)
+     - +0.020 / +0.005 (ECO)
+     - 41,347
+     - 0
+     - 17,323
+     - top-buffering.rst
+   * - candidate
+     - gsu_top
+     - caf53bb
+     - GDS, sign-off timing and power alone
+     - +0.071 (sign-off)
+     - 0
+     - +0.017 / +0.010 (sign-off)
+     - 32,989
+     - 0
+     - 14,825
+     - top-buffering.rst
+   * - wrc
+     - gsu_top
+     - caf53bb and the fitted placement estimate
+     - ECO, sign-off power alone
+     - +0.020 (ECO)
+     - 0
+     - +0.025 / +0.009 (ECO)
+     - none reported
+     - 0
+     - 14,635
+     - top-buffering.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.

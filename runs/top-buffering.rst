@@ -91,7 +91,10 @@ Causes and changes
 Scan order (confirmed). Half of release 1.0's hold buffers padded SI pins, because the chains were
 stitched by location before the clock tree and neighbours sat on different leaves and gates. The
 chains are now stitched again once the tree stands, leaf by leaf (doc/spec.rst, Scan). On the trial
-layout with this change alone the hold buffers fell from 32,693 to 18,724. The cost is in wire: QN
+layout with this change alone the hold buffers fell from 32,693 to 18,724, but its cell area rose to
+17,323 um2. Its routed setup came out at -46.5 ps, and the ECO closed it by sizing the rebuffers and
+slew buffers up (3,705 and 1,738 um2 against 2,272 and 990), so the scan order paid only together
+with the tree's skew bound. The cost is in wire: QN
 hops at placement grew from 48.7 to 69.5 mm, and the overflow after the routing stage's incremental
 route rose from 37,065 to 41,347.
 
@@ -214,4 +217,9 @@ listed miss. The worst setup
 path of release 1.0, ``m_feat_tready`` into ``u_feat_merge``, still carries three hold buffers
 (138 ps) for the shorter paths into the same register, at +85.2 ps. Hold repair at shared endpoints
 still costs setup there, and no change here addressed it.
+
+The slice keeps its layout. Its own chains are already stitched leaf by leaf, and its tree, rebuilt
+from its placement with the 60 ps bound, came out the same as with 30 ps (500 buffers, latency 337 to
+349 ps at SS, the same hold repair), so its tree does not share the top's cause. ``signoff run ...
+--only lock`` passed at both levels with the testbench in the lock.
 
