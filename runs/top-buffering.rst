@@ -114,6 +114,12 @@ margin instead of 35%, the fit raised that stage's buffers from 3,373 to 4,801 a
 routing sat on hold buffers added after the limit repair, and the routing stage now repairs limits
 again after its hold repair.
 
+Slew margin (refuted). With the candidate's tree and a 20% margin in both of the routing stage's limit
+repairs, that stage's limit repair inserted 1,142 buffers instead of 4,175, and after routing no net
+missed a limit. Its setup repair added 2,347 buffers instead of 571, and the finished layout (run m20)
+came to 14,807 um2 against the candidate's 14,825, with slew buffers down by 103 um2 and rebuffers up
+by 72. The margin decides which repair inserts the repeaters, not how many are needed.
+
 Spare slack (refuted). Power recovery in the repair, run once in the routing stage (all paths, 30 ps
 setup margin) and four times in the ECO (all paths at 25 and 15 ps, the 40% of paths with most slack
 at 20 and 10 ps), resized 24,000 to 31,000 cells for about 4% of the cell area each time, and each
@@ -193,6 +199,12 @@ router's own after extraction, before the ECO.
      - 4,877 / 8,458
      - 32,989
      - 0.0, -1.5
+   * - m20
+     - candidate and a 20% slew margin in the routing stage
+     - ECO
+     - 4,877 / 8,450
+     - 28,421
+     - +17.6, -5.4
    * - wrc
      - candidate and the fitted placement estimate
      - ECO
