@@ -229,7 +229,8 @@ changed. Layout runs are named as in runs/top-buffering.rst.
      - medium
      - Four trees were taken through global routing and routing (runs/top-buffering.rst). The 60 ps
        bound cut the hold buffers of both stages from 18,523 to 11,084 and the overflow from 41,347 to
-       31,449, so the top's tree takes it. Larger clusters and a 100 ps bound did less.
+       31,449, so the top's tree takes it (13,335 hold buffers in the candidate, with the fixes of C2).
+       Larger clusters and a 100 ps bound did less.
      - runs/top-buffering.rst, the candidate and release runs
    * - C6
      - The wire calibration was fitted and judged on one layout, from detailed routes, while the
@@ -238,8 +239,9 @@ changed. Layout runs are named as in runs/top-buffering.rst.
      - medium
      - The fit was repeated on a second layout and agreed within 7% per layer. Used in the routing
        stage with a 20% margin, it raised the buffers of that stage from 3,373 to 4,801 and the overflow
-       to 76,568, so the flow keeps the platform's values and its margin. The routing stage repairs the
-       limits again after its hold repair.
+       to 76,568, and a 20% margin alone moved repeaters from the limit repair to the setup repair, so the
+       flow keeps the platform's values and its margin. The routing stage repairs the limits again after
+       its hold repair.
      - runs/top-buffering.rst; sign-off ``electrical``
    * - C7
      - The new order changes the chains' lengths and inversion counts (chain 64: 1,502 to 1,507
