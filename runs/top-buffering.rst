@@ -120,6 +120,10 @@ missed a limit. Its setup repair added 2,347 buffers instead of 571, and the fin
 came to 14,807 um2 against the candidate's 14,825, with slew buffers down by 103 um2 and rebuffers up
 by 72. The margin decides which repair inserts the repeaters, not how many are needed.
 
+Early hold repair (refuted). Without the clock tree stage's hold repair, which works on placement
+estimates, the routing stage inserted 12,000 hold buffers instead of 8,458, three ECO rounds left
+setup at +4.1 ps (flow timing), and the layout (run nocth) came to 14,956 um2.
+
 Spare slack (refuted). Power recovery in the repair, run once in the routing stage (all paths, 30 ps
 setup margin) and four times in the ECO (all paths at 25 and 15 ps, the 40% of paths with most slack
 at 20 and 10 ps), resized 24,000 to 31,000 cells for about 4% of the cell area each time, and each
@@ -205,6 +209,12 @@ router's own after extraction, before the ECO.
      - 4,877 / 8,450
      - 28,421
      - +17.6, -5.4
+   * - nocth
+     - candidate without the clock tree stage's hold repair
+     - ECO
+     - 813 / 11,998
+     - 32,146
+     - +20.9, -13.5
    * - wrc
      - candidate and the fitted placement estimate
      - ECO
