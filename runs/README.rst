@@ -207,6 +207,28 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 14,635
      - top-buffering.rst
+   * - clean-2 sign-off
+     - gsu_slice
+     - caf53bb
+     - ``make signoff`` from a fresh clone: GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - clean-signoff-2.rst
+   * - clean-2 sign-off
+     - gsu_top
+     - caf53bb
+     - the same run: GDS, full sign-off, SIGNOFF OPEN on the two release 1.1 goals, own checks pass
+     - +0.071
+     - 0
+     - +0.010
+     - 32,989
+     - 0
+     - 14,825 (sign-off)
+     - clean-signoff-2.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
