@@ -245,3 +245,93 @@ from its placement with the 60 ps bound, came out the same as with 30 ps (500 bu
 349 ps at SS, the same hold repair), so its tree does not share the top's cause. ``signoff run ...
 --only lock`` passed at both levels with the testbench in the lock.
 
+
+After the clean run
+-------------------
+
+These runs were made on 2026-12-23 from the candidate's clean build (runs/clean-signoff-2.rst) and
+judged at the ECO stage. None was taken, and neither goal is within their reach. Power differences come
+from an estimate of the flow's own: a session of the place-and-route program with the Liberty files at
+TT, the ECO stage's extraction and the sign-off power run's activity annotated pin by pin. It reads the
+candidate's top logic at 54.1 mW, where sign-off reads 42.25 mW, and the slice at 20.9 mW of logic
+against sign-off's 16.6 mW, so only differences between runs are quoted.
+
+Slack for area and power (measured, not taken). The place-and-route program can let timing-driven
+placement and setup repair give slack beyond the target for area and power (a setting of its own,
+tools/README.rst). Rebuilt with it from the candidate's grid (run spend), the top came to 94,833 cells
+and 14,698 um2 at the ECO stage, 127 um2 under the candidate (rebuffers 25,440 and 2,241 um2, slew
+buffers 12,820 and 1,108 um2, hold buffers 14,105 and 1,103 um2), and about 0.6 mW lower by the
+estimate. The ECO's first round read setup +31.4 ps, hold +17.2 ps at SS and +10.3 ps at FF (the
+candidate's: +23.5, +21.4 and +10.4 ps), and the routing stage's incremental route left an overflow of
+59,713 against 32,989. It recovers 0.9% of the area and a fifth of the power that the goals need, and
+nearly doubles the overflow.
+
+The slice's tree at a looser slew (measured, not taken). With a slew aim of 45 ps at its registers
+(run slew45, slice only, from its placement), the slice's tree had 512 buffers (444 leaves) against
+500 (419), latency 314 to 331 ps against 337 to 349 ps at SS, and the tree stage inserted 1,496 hold
+buffers against 1,405. The estimate read 0.24 mW less for the slice, about 1.9 mW over eight slices.
+Its leaves are not fewer, the slice's tree does not share the top's cause, and the slice keeps its
+layout.
+
+Where the candidate's hold buffers start (measured). Each chain of hold buffers in the candidate's
+final netlist was followed to its first sink that is not a hold buffer, and the worst hold path into
+that pin was timed at FF in func mode with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start of the padded path
+     - end
+     - chains
+     - hold buffers
+   * - input ports (read data of both AXI ports 2,842, ``ring_in`` 1,621, the rest 153)
+     - D pins
+     - 1,476
+     - 4,616
+   * - registers of the top or the slices (start not traced)
+     - output port buffers
+     - 593
+     - 3,562
+   * - slice outputs
+     - D pins
+     - 563
+     - 1,777
+   * - top registers
+     - D pins
+     - 510
+     - 1,637
+   * - top registers
+     - SI pins
+     - 1,224
+     - 1,567
+   * - not timed (no hold check ends at the pin)
+     - other logic
+     - 137
+     - 171
+
+A hold buffer that feeds two chains counts in both, so the column adds up to 13,330 against the
+candidate's 13,022 hold buffers.
+
+Two thirds of the hold buffers pad paths from or to the top's ports. The port budgets' hold side has
+a minimum delay of 0, counted from the register of mean clock arrival: an input may change right at
+the mean clock edge, so a path into a register clocked later than that must take at least the
+difference, and an output may be taken right at the mean clock edge, so a path from a register clocked
+earlier must take at least the difference. The budgets are the specification's, so this padding follows
+from the spread of the top's register clocks around their mean (55 ps at SS, 36 ps at FF), not from
+the slices. Paths out of the slices carry 1,777 hold buffers, and the clock report of the clean run
+puts the slices' registers 11.4 ps ahead of the top's at SS and 2.6 ps behind them at FF on average,
+so the slices' scaling between corners is not the main cause that the earlier sections supposed.
+A tree that clocks the port registers nearer the mean is the change that this points to; it was not
+tried.
+
+The flat setup figure (cause found in part). The flat run's worst setup path, ``u_slice_2``'s last
+scan flop through the spine to ``scan_out[17]`` in func mode, reads +4.6 ps there and +74.1 ps in the
+top's sign-off. Each session takes the port budget from the register whose clock is nearest the mean,
+on its own parasitics: sign-off took ``u_xbar_req.g_queue[32].entry0_q[22]``, the flat run
+``u_xbar_req.g_queue[43].entry1_q[35]``. In one session of the flow's own on the candidate's files, the
+path reads +26.2 ps against the register that session picks (``u_xbar_req.dst_credits[3][0]``), +5.2 ps
+against sign-off's and +2.4 ps against the flat run's; the reconvergence credit shared with slice 2's
+clock path is 37.6 ps for the first and 15.2 ps for the other two. Sign-off's own report of the path
+clocks its reference at 730.6 ps with no reconvergence credit, where the flow's session clocks the same
+register at 641.6 ps with its derates. That 89 ps difference in the capture clock between sign-off's
+timing and the flow's was not traced further. The flat figure stays a listed miss.
