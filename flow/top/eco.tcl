@@ -46,6 +46,52 @@ proc report_mode {mode label} {
 # release 1.0 closed hold at FF with 6.1 ps to spare, so the repair aims a little beyond it
 set hold_target 8
 
+# Release 1.0 held +21.6 ps of hold at SS. The repair's aim counts at both corners, and raised to that
+# it would pad every end under it at FF too, so ends short of it at SS alone get one delay cell each.
+# On the release 1.1 candidate this extraction read the worst such end 4.6 ps above sign-off's timing,
+# so the aim stands that much and a little more above release 1.0's figure.
+set slow_hold_target 26
+set slow_hold_cell HB1xp67_ASAP7_75t_L
+
+# The ends under the aim at SS in either mode, each with one delay cell's worth of setup slack at SS,
+# as pins to pad. Output ports keep their own buffers, and the ends without that setup slack are
+# named in the log and left.
+proc slow_hold_pads {} {
+  global slow_hold_target
+  set slacks {}
+  foreach mode {func shift} {
+    read_mode $mode
+    read_parasitics
+    foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $slow_hold_target] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {[string first / $name] < 0} continue
+      dict set slacks $name [get_property $path slack]
+    }
+  }
+  read_mode func
+  read_parasitics
+  set pads {}
+  dict for {name slack} $slacks {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0] slack]
+    if {$setup < 60} {
+      puts "slow hold: $name left at [format %.1f $slack] ps, setup [format %.1f $setup] ps"
+      continue
+    }
+    lappend pads $name
+  }
+  return $pads
+}
+
+proc pad_slow_hold {} {
+  global slow_hold_cell
+  set pads [slow_hold_pads]
+  foreach name $pads {
+    insert_buffer -buffer_cell $slow_hold_cell -load_pins [get_pins $name] -buffer_name hold_slow -net_name hold_slow_net
+  }
+  puts "slow hold: [llength $pads] ends padded"
+}
+
 proc needs_repair {} {
   global hold_target
   set missed 0
@@ -59,6 +105,9 @@ proc needs_repair {} {
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
       set missed 1
     }
+  }
+  if {[llength [slow_hold_pads]]} {
+    set missed 1
   }
   read_mode func
   if {[worst_slack -max -corner slow] < 10} {
@@ -105,6 +154,7 @@ for {set round 1} {$round <= $rounds && [needs_repair]} {incr round} {
   read_mode shift
   repair_hold $hold_target
   read_mode func
+  pad_slow_hold
   detailed_placement
   check_placement
 
