@@ -24,7 +24,14 @@ slice ``gsu_slice``. ``make handoff`` collects the views into build/handoff:
    * - gsu_slice.pins
      - the slice's signal pins in order along its edge, with layer and position
    * - gsu_top.func.sdc, gsu_top.shift.sdc, gsu_slice.func.sdc, gsu_slice.shift.sdc
-     - the constraints of both modes
+     - the constraints of both modes, with the port budgets counted from a named register of mean
+       clock arrival
+   * - gsu_top.func.no_drivers.sdc, gsu_top.shift.no_drivers.sdc, gsu_slice.func.no_drivers.sdc,
+       gsu_slice.shift.no_drivers.sdc
+     - the same constraints without their driving cells, as the timing views were written. Read
+       back, they differ from the files above only in those lines and, where two registers tie for
+       the mean clock arrival, in the register a budget counts from, whose clocks then arrive within
+       1 ps of each other (the hclk budgets of the top: 0.08 ps)
 
 The tables below are written by ``make integration-tables`` from the built layouts, the constraints
 and the sign-off reports, and each names the runs it was read from.

@@ -156,10 +156,65 @@ if {!$drivers} {
   lappend faults "$::env(SDC_FILE): no set_driving_cell"
 }
 set without [sdc_lines $::env(MODEL_SDC_FILE)]
+
+# The port budgets count from the register nearest the mean clock arrival, which each file's session
+# picks on its own. Without the driving cells, two registers within a fraction of a picosecond of each
+# other can trade places, which moves no budget. So a line may differ in its reference pin alone, where
+# both pins' clocks arrive within reference_tolerance ps of each other, early and late.
+set reference_tolerance 1.0
+proc reference_pin {line} {
+  if {[regexp {^(.* -reference_pin \[get_pins \{)([^\}]+)(\}\].*)$} $line -> head pin tail]} {
+    return [list "$head*$tail" $pin]
+  }
+  return {}
+}
+proc clock_arrivals {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return {}
+  }
+  list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+}
+set kept [lsearch -all -inline -not -regexp $with_drivers {^set_driving_cell }]
 if {[llength [lsearch -all -regexp $without {^set_driving_cell }]]} {
   lappend faults "$::env(MODEL_SDC_FILE): still sets driving cells"
-} elseif {[lsearch -all -inline -not -regexp $with_drivers {^set_driving_cell }] ne $without} {
-  lappend faults "$::env(MODEL_SDC_FILE): differs from $::env(SDC_FILE) in more than its set_driving_cell lines"
+} elseif {[llength $kept] != [llength $without]} {
+  lappend faults "$::env(MODEL_SDC_FILE): [llength $without] lines, against [llength $kept] in\
+    $::env(SDC_FILE) without its set_driving_cell lines"
+} else {
+  set pairs {}
+  set other 0
+  foreach line $kept model_line $without {
+    if {$line eq $model_line} continue
+    set a [reference_pin $line]
+    set b [reference_pin $model_line]
+    if {![llength $a] || ![llength $b] || [lindex $a 0] ne [lindex $b 0]} {
+      if {!$other} {
+        lappend faults "$::env(MODEL_SDC_FILE): differs from $::env(SDC_FILE) in more than its\
+          set_driving_cell lines and reference pins, first at '$model_line'"
+      }
+      incr other
+      continue
+    }
+    dict incr pairs "[lindex $a 1] [lindex $b 1]"
+  }
+  dict for {pair count} $pairs {
+    lassign $pair pin model_pin
+    set times [clock_arrivals $pin]
+    set model_times [clock_arrivals $model_pin]
+    if {![llength $times] || ![llength $model_times]} {
+      lappend faults "$::env(MODEL_SDC_FILE): reference pin $model_pin or $pin is not in the netlist"
+      continue
+    }
+    set gap [expr {max(abs([lindex $times 0] - [lindex $model_times 0]), abs([lindex $times 1] - [lindex $model_times 1]))}]
+    if {$gap > $reference_tolerance} {
+      lappend faults [format "%s: %d budgets count from %s, %.2f ps away from %s in %s" $::env(MODEL_SDC_FILE) \
+        $count $model_pin $gap $pin $::env(SDC_FILE)]
+    } else {
+      puts [format "handoff timing %s %s: %d budgets count from %s without drivers and from %s with them,\
+        whose clocks arrive %.2f ps apart" $design $mode $count $model_pin $pin $gap]
+    }
+  }
 }
 
 # slack, for information
