@@ -229,6 +229,61 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 14,825 (sign-off)
      - clean-signoff-2.rst
+   * - spend
+     - gsu_top
+     - caf53bb and a repair that spends spare slack
+     - ECO
+     - +0.031 (ECO)
+     - 0
+     - +0.017 / +0.010 (ECO)
+     - 59,713
+     - 0
+     - 14,698
+     - top-buffering.rst
+   * - slew45
+     - gsu_slice
+     - caf53bb and a 45 ps slew aim for the slice's tree
+     - GDS
+     - met (routing)
+     - 0
+     - +0.010 (routing)
+     - not read
+     - not read
+     - not read
+     - top-buffering.rst
+   * - ssh
+     - gsu_top
+     - da85676 (caf53bb's layout into its ECO)
+     - GDS, views, flat timing, scan shift
+     - +0.024 (ECO)
+     - 0
+     - +0.027 / +0.010 (ECO)
+     - 32,989
+     - 0
+     - 14,825 and 3 delay cells
+     - top-buffering.rst
+   * - release-1.1 attempt
+     - gsu_slice
+     - ca76c7e (caf53bb's layouts)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone: SIGNOFF PASS, own checks pass
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - release-1.1-attempt.rst
+   * - release-1.1 attempt
+     - gsu_top
+     - ca76c7e (caf53bb's layouts)
+     - the same run: SIGNOFF FAIL on the two goals under ``--release``; hand-off passed with 8a78437
+     - +0.071
+     - 0
+     - +0.010
+     - 32,989
+     - 0
+     - 14,825 (sign-off)
+     - release-1.1-attempt.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
