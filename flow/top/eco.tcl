@@ -48,38 +48,46 @@ set hold_target 8
 
 # Release 1.0 held +21.6 ps of hold at SS. The repair's aim counts at both corners, and raised to that
 # it would pad every end under it at FF too, so ends short of it at SS alone get one delay cell each.
-# On the release 1.1 candidate this extraction read the worst such end 4.6 ps above sign-off's timing,
-# so the aim stands that much and a little more above release 1.0's figure.
-set slow_hold_target 26
+# On the release 1.1 candidate's read-data inputs this session's timing read SS hold 6 to 8 ps above
+# sign-off's, whose port budgets count from another register, so the aim stands 10 ps above
+# release 1.0's figure.
+set slow_hold_target 32
 set slow_hold_cell HB1xp67_ASAP7_75t_L
 
-# The ends under the aim at SS in either mode, each with one delay cell's worth of setup slack at SS,
-# as pins to pad. Output ports keep their own buffers, and the ends without that setup slack are
-# named in the log and left.
+# The ends under the aim at SS in either mode, each with one delay cell's worth of setup slack at SS in
+# the same mode, as pins to pad. The ends without that setup slack are named in the log and left.
 proc slow_hold_pads {} {
   global slow_hold_target
-  set slacks {}
+  set pads {}
   foreach mode {func shift} {
     read_mode $mode
     read_parasitics
     foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max $slow_hold_target] {
-      set name [get_full_name [get_property $path endpoint]]
-      if {[string first / $name] < 0} continue
-      dict set slacks $name [get_property $path slack]
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set setup_paths [find_timing_paths -path_delay max -corner slow -to $pin]
+      # an output port is padded ahead of its port buffer, which stays at the port
+      if {[string first / $name] < 0} {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == output"]
+        set name [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      }
+      if {$name in $pads} continue
+      set slack [get_property $path slack]
+      if {![llength $setup_paths]} {
+        puts "slow hold: $name left at [format %.1f $slack] ps, no setup path in $mode mode"
+        continue
+      }
+      set setup [get_property [lindex $setup_paths 0] slack]
+      if {$setup < 60} {
+        puts "slow hold: $name left at [format %.1f $slack] ps, setup [format %.1f $setup] ps in $mode mode"
+        continue
+      }
+      lappend pads $name
     }
   }
   read_mode func
   read_parasitics
-  set pads {}
-  dict for {name slack} $slacks {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0] slack]
-    if {$setup < 60} {
-      puts "slow hold: $name left at [format %.1f $slack] ps, setup [format %.1f $setup] ps"
-      continue
-    }
-    lappend pads $name
-  }
   return $pads
 }
 
@@ -87,7 +95,12 @@ proc pad_slow_hold {} {
   global slow_hold_cell
   set pads [slow_hold_pads]
   foreach name $pads {
+    # port buffers are held against the repairs, and the held one lets its input take the cell
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     insert_buffer -buffer_cell $slow_hold_cell -load_pins [get_pins $name] -buffer_name hold_slow -net_name hold_slow_net
+    $inst setDoNotTouch $held
   }
   puts "slow hold: [llength $pads] ends padded"
 }
