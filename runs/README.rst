@@ -253,14 +253,25 @@ timing after extraction unless the record says they come from the sign-off comma
      - top-buffering.rst
    * - ssh
      - gsu_top
-     - da85676 (caf53bb's layout into its ECO)
-     - GDS, views, flat timing, scan shift
-     - +0.024 (ECO)
+     - da85676 (caf53bb's routed top into its ECO)
+     - GDS, views, flat timing, scan shift, sign-off timing in func SS alone
+     - +0.068 (sign-off)
      - 0
-     - +0.027 / +0.010 (ECO)
+     - +0.021 (sign-off, func SS)
      - 32,989
      - 0
      - 14,825 and 3 delay cells
+     - top-buffering.rst
+   * - ssh3
+     - gsu_top
+     - 721addf (caf53bb's routed top into its ECO)
+     - GDS, views, flat timing, sign-off timing alone
+     - +0.069 (sign-off)
+     - 0
+     - +0.026 / +0.010 (sign-off)
+     - 32,989
+     - 0
+     - 14,830
      - top-buffering.rst
    * - release-1.1 attempt
      - gsu_slice

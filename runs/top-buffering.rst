@@ -335,3 +335,59 @@ clock path is 37.6 ps for the first and 15.2 ps for the other two. Sign-off's ow
 clocks its reference at 730.6 ps with no reconvergence credit, where the flow's session clocks the same
 register at 641.6 ps with its derates. That 89 ps difference in the capture clock between sign-off's
 timing and the flow's was not traced further. The flat figure stays a listed miss.
+
+Hold at SS (change made, commits da85676 and 721addf). The candidate's SS hold (+16.8 ps in
+sign-off, release 1.0: +21.6 ps) lay on read-data inputs of AXI port 1 (``m1_axi_rdata[16]`` into
+``u_axi_port_1.r_data[16]`` and its neighbours), whose capture clock comes after that of the port
+budget's register. The ECO's hold aim counts at both corners, so raising it would pad every end under
+it at FF too. The ECO now pads the ends under an aim at SS alone, in either mode, with one delay cell
+each, where setup at SS in the same mode has 60 ps to give; an output port is padded ahead of its port
+buffer. Both runs below start from the candidate's routed top (run ssh, flow timing of the ECO's last
+round; sign-off's timing alone, ``--only slack,electrical,corners``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim at SS
+     - ends padded
+     - flow: hold SS / FF, setup SS
+     - sign-off: hold SS / FF, setup SS
+   * - none (candidate)
+     - 0
+     - +15.7 / +10.4, +23.5
+     - +16.8 / +10.1, +71.2
+   * - 26 ps, output ports left out (da85676)
+     - 3
+     - +27.1 / +10.4, +23.5
+     - +20.9 (func; FF not read), +68.0
+   * - 32 ps, output ports in (721addf)
+     - 62 and 1, in two rounds
+     - +32.0 / +10.6, +23.5
+     - +26.4 / +10.1, +69.4
+
+Sign-off's port budgets count from another register than the flow's session picks, and on the
+read-data inputs sign-off read hold 6 to 8 ps lower than the flow (``r_data[162]``: +20.9 against
++27.5 ps; ``r_data[11]``: +22.7 against +30.5 ps), so the first aim fell short and the second stands
+10 ps above release 1.0's figure. The sign-off run of 721addf's layout (2,201 s, -j 12) printed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2193 s
+   PASS  slack        42 of 42 items passed, 2201 s
+   PASS  corners      11 of 11 items passed, 2201 s
+   figures: period_ns=1.25 setup_slack_ns=0.069358 hold_slack_ns=0.010068
+   SIGNOFF PARTIAL gsu_top (not signed off): 3 passed; not run: lock, design, ...
+
+Its worst SS hold is ``m1_axi_rdata[139]`` into ``u_axi_port_1.r_data[139]`` (+26.4 ps, both modes),
+its worst FF hold an SI hop in ``u_xbar_rsp`` (+10.1 ps). The 63 delay cells add 5 um2 (14,830 um2 by the area count of the
+final DEF). ``make flat-timing`` on the final layout read hold +26.5 ps at SS (on the output
+``m_edge_tdata[160]``, whose budget the flat run counts from its own register) and +10.2 ps at FF.
+``make scan-sim`` passed on the layout of da85676.
+
+The flat setup figure moved with these changes, although none of the cells or wires of the slices'
+scan-out paths changed: +25.3 ps on the layout of da85676 and +4.6 ps again on that of 721addf. The
+cells that the ECO adds move the register nearest the mean arrival, and with it the flat run's
+reference. On da85676 it was ``u_axi_port_1.r_data[259]``, against which slice 2's path to
+``scan_out[17]`` shares 37.6 ps of clock path (+28.8 ps) and slice 6's path to ``scan_out[49]`` 15.2 ps
+(+25.3 ps). The flat setup figure therefore moves by some 20 ps with the choice of the reference
+register, and neither value is a change in the layout.
