@@ -365,10 +365,11 @@ round; sign-off's timing alone, ``--only slack,electrical,corners``):
      - +32.0 / +10.6, +23.5
      - +26.4 / +10.1, +69.4
 
-Sign-off's port budgets count from another register than the flow's session picks, and on the
-read-data inputs sign-off read hold 6 to 8 ps lower than the flow (``r_data[162]``: +20.9 against
-+27.5 ps; ``r_data[11]``: +22.7 against +30.5 ps), so the first aim fell short and the second stands
-10 ps above release 1.0's figure. The sign-off run of 721addf's layout (2,201 s, -j 12) printed:
+On the read-data inputs sign-off read hold 6 to 8 ps lower than the flow (``r_data[162]``: +20.9
+against +27.5 ps; ``r_data[11]``: +22.7 against +30.5 ps), so the first aim fell short and the second
+stands 10 ps above release 1.0's figure. Sign-off's port budgets count from another register than the
+flow's session picks (see the flat setup figure below), which may explain the gap; that was not
+traced. The sign-off run of 721addf's layout (2,201 s, -j 12) printed:
 
 .. code-block:: text
 

@@ -49,8 +49,7 @@ set hold_target 8
 # Release 1.0 held +21.6 ps of hold at SS. The repair's aim counts at both corners, and raised to that
 # it would pad every end under it at FF too, so ends short of it at SS alone get one delay cell each.
 # On the release 1.1 candidate's read-data inputs this session's timing read SS hold 6 to 8 ps above
-# sign-off's, whose port budgets count from another register, so the aim stands 10 ps above
-# release 1.0's figure.
+# sign-off's, so the aim stands 10 ps above release 1.0's figure.
 set slow_hold_target 32
 set slow_hold_cell HB1xp67_ASAP7_75t_L
 
