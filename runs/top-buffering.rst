@@ -322,7 +322,10 @@ the slices. Paths out of the slices carry 1,777 hold buffers, and the clock repo
 puts the slices' registers 11.4 ps ahead of the top's at SS and 2.6 ps behind them at FF on average,
 so the slices' scaling between corners is not the main cause that the earlier sections supposed.
 A tree that clocks the port registers nearer the mean is the change that this points to; it was not
-tried.
+tried. By the class table above it could not meet either goal alone: all of the candidate's hold
+buffers take 1,020.9 um2 and 1.82 mW, so even with every port path's share (about two thirds) gone the
+cell area would stay above 14,100 um2, against 14,000, and the power would fall by about 1.2 mW of the
+3.0 mW needed. This is arithmetic on the table, not a run.
 
 The flat setup figure (cause found in part). The flat run's worst setup path, ``u_slice_2``'s last
 scan flop through the spine to ``scan_out[17]`` in func mode, reads +4.6 ps there and +74.1 ps in the
