@@ -17,16 +17,16 @@ gsu_slice,wire_length_um,475703
 gsu_top,bench_feature_rows_per_cycle,1
 gsu_top,bench_feature_rows_single_slice_per_cycle,0.21
 gsu_top,bench_sustained_inserts_per_cycle,5.03
-gsu_top,cell_area_um2,14825
+gsu_top,cell_area_um2,14829.6
 gsu_top,core_area_um2,96649.7
 gsu_top,die_area_um2,366876
 gsu_top,excepted_endpoints,4777
 gsu_top,exceptions,17
-gsu_top,hold_slack_ns,0.010067
+gsu_top,hold_slack_ns,0.010068
 gsu_top,max_delays_ns,13.75
 gsu_top,period_ns,1.25
-gsu_top,power_mw,411.006
-gsu_top,setup_slack_ns,0.071245
+gsu_top,power_mw,411.009
+gsu_top,setup_slack_ns,0.069358
 gsu_top,synth_cells,37731
 gsu_top,timed_endpoints,102451
-gsu_top,wire_length_um,3.95263e+06
+gsu_top,wire_length_um,3.9527e+06
