@@ -295,6 +295,28 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 14,825 (sign-off)
      - release-1.1-attempt.rst
+   * - clean-3 sign-off
+     - gsu_slice
+     - e0de9aa
+     - ``make signoff`` from a fresh clone: GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - clean-signoff-3.rst
+   * - clean-3 sign-off
+     - gsu_top
+     - e0de9aa (the candidate's layouts and 721addf's ECO)
+     - the same run: GDS, full sign-off, SIGNOFF OPEN on the two release 1.1 goals, own checks pass
+     - +0.069
+     - 0
+     - +0.026 / +0.010 (sign-off)
+     - 32,989
+     - 0
+     - 14,830 (sign-off)
+     - clean-signoff-3.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
