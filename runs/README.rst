@@ -317,6 +317,28 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 14,830 (sign-off)
      - clean-signoff-3.rst
+   * - release-1.1 attempt 2
+     - gsu_slice
+     - 22aa7ca (e0de9aa's layouts)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone: SIGNOFF PASS, own checks pass
+     - +0.074
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 8,278 (sign-off)
+     - release-1.1-attempt-2.rst
+   * - release-1.1 attempt 2
+     - gsu_top
+     - 22aa7ca (e0de9aa's layouts)
+     - the same run: SIGNOFF FAIL on the two goals under ``--release``; hand-off passed
+     - +0.069
+     - 0
+     - +0.026 / +0.010 (sign-off)
+     - 32,989
+     - 0
+     - 14,830 (sign-off)
+     - release-1.1-attempt-2.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
