@@ -339,6 +339,23 @@ clocks its reference at 730.6 ps with no reconvergence credit, where the flow's 
 register at 641.6 ps with its derates. That 89 ps difference in the capture clock between sign-off's
 timing and the flow's was not traced further. The flat figure stays a listed miss.
 
+Where the flat run's budget goes (read, not run: the path report of the flat run in the second release
+attempt, runs/release-1.1-attempt-2.rst, func mode at SS, against ``u_xbar_req.g_queue[43].entry1_q[35]``).
+The output budget leaves 585 ps (half the period less 40 ps of uncertainty) from the reference
+register's clock. The data path from slice 2's clock pin to ``scan_out[17]`` takes 509.3 ps with its
+late derate, and slice 2's register is clocked 71.1 ps after the reference once the reconvergence
+credit of 15.2 ps is taken: the two clock paths share only the top's root and first branch
+(``clkbuf_1_0_0_clk``), and below it the launch path runs 583.6 ps through 14 buffers late and the
+capture path 512.5 ps through 13 buffers and a clock gate early. Without the 5% derates the two
+arrivals differ by about 16 ps; the derates on those 1,096 ps of unshared clock path take about 55 ps.
+So the flat figure is set by how much of the top's tree a slice's scan-out register shares with the
+one register that every output budget counts from, not by the data path, of which 409.8 of 509.3 ps
+lie in the slice, up to its scan-out buffer, and the slice is release 1.0's. A single reference cannot
+share much with all eight slices; a tree that branches to the slices and the port registers nearer its
+root would take part of the derate off these paths, and scan outputs launched from top registers near
+the reference would take it all, but need an RTL change, which release 1.1 does not allow. Neither was
+tried.
+
 Hold at SS (change made, commits da85676 and 721addf). The candidate's SS hold (+16.8 ps in
 sign-off, release 1.0: +21.6 ps) lay on read-data inputs of AXI port 1 (``m1_axi_rdata[16]`` into
 ``u_axi_port_1.r_data[16]`` and its neighbours), whose capture clock comes after that of the port
