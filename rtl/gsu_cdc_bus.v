@@ -18,27 +18,48 @@ module gsu_cdc_bus #(
   wire             snapshot;
   wire             hold_clk;
   wire             copy_clk;
+  wire             dst_alive_src;
   reg              request;
   reg              snapped;
-  wire             ack_sync;
+  reg              ack_stage1;
+  reg              ack_sync;
 
+  wire             src_alive_dst;
   reg              ack;
-  reg  [1:0]       copies;
-  wire             request_sync;
-  wire             src_alive_sync;
+  reg              request_stage1;
+  reg              request_sync;
   wire             capture;
 
-  // source side: snapshot, then toggle request one cycle later
-  gsu_sync #(.WIDTH(1)) u_ack_sync (
-    .clk      (src_clk),
-    .async_in (ack),
-    .sync_out (ack_sync)
+  // A reset of either side clears the toggles and synchronizers of both sides, so that no toggle
+  // from before it is taken as a transfer or an acknowledge. The other side learns of it through a
+  // reset synchronizer, which catches any pulse and clears at once; the own reset acts at the next edge.
+  gsu_reset_sync u_dst_reset_sync (
+    .clk       (src_clk),
+    .rst_n_in  (dst_rst_n),
+    .rst_n_out (dst_alive_src)
   );
 
-  assign snapshot = src_rst_n && !snapped && (ack_sync == request);
+  gsu_reset_sync u_src_reset_sync (
+    .clk       (dst_clk),
+    .rst_n_in  (src_rst_n),
+    .rst_n_out (src_alive_dst)
+  );
 
-  always @(posedge src_clk) begin
-    if (!src_rst_n) begin
+  // source side: snapshot, then toggle request one cycle later
+  always @(posedge src_clk or negedge dst_alive_src) begin
+    if (!dst_alive_src || !src_rst_n) begin
+      ack_stage1 <= 1'b0;
+      ack_sync <= 1'b0;
+    end else begin
+      ack_stage1 <= ack;
+      ack_sync <= ack_stage1;
+    end
+  end
+
+  assign snapshot = src_rst_n && dst_alive_src && !snapped && (ack_sync == request);
+
+  always @(posedge src_clk or negedge dst_alive_src) begin
+    if (!dst_alive_src || !src_rst_n) begin
       request <= 1'b0;
       snapped <= 1'b0;
     end else if (snapped) begin
@@ -62,22 +83,20 @@ module gsu_cdc_bus #(
   end
 
   // destination side: copy when the request level differs from ack
-  gsu_sync #(.WIDTH(1)) u_request_sync (
-    .clk      (dst_clk),
-    .async_in (request),
-    .sync_out (request_sync)
-  );
-
-  gsu_sync #(.WIDTH(1)) u_src_alive_sync (
-    .clk      (dst_clk),
-    .async_in (src_rst_n),
-    .sync_out (src_alive_sync)
-  );
+  always @(posedge dst_clk or negedge src_alive_dst) begin
+    if (!src_alive_dst || !dst_rst_n) begin
+      request_stage1 <= 1'b0;
+      request_sync <= 1'b0;
+    end else begin
+      request_stage1 <= request;
+      request_sync <= request_stage1;
+    end
+  end
 
   assign capture = (request_sync != ack);
 
-  always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+  always @(posedge dst_clk or negedge src_alive_dst) begin
+    if (!src_alive_dst || !dst_rst_n) begin
       ack <= 1'b0;
     end else if (capture) begin
       ack <= request_sync;
@@ -87,7 +106,7 @@ module gsu_cdc_bus #(
   // the copy is stored inverted so the flop's inverted output drives dst_data
   gsu_clock_gate u_copy_gate (
     .clk         (dst_clk),
-    .enable      (dst_rst_n && capture),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -98,22 +117,18 @@ module gsu_cdc_bus #(
 
   assign dst_data = ~copy_n;
 
-  // the first copy after reset can be torn when the source was mid-snapshot, so the second one counts
-  always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      copies <= 2'd0;
+  // valid: copied since the last reset of either side
+  always @(posedge dst_clk or negedge src_alive_dst) begin
+    if (!src_alive_dst || !dst_rst_n) begin
       dst_valid <= 1'b0;
-    end else if (capture && !dst_valid) begin
-      copies <= copies + 2'd1;
-      dst_valid <= (copies == 2'd1);
+    end else if (capture) begin
+      dst_valid <= 1'b1;
     end
   end
 
-  // cleared while the source is in reset, set again by the next copy
-  always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      dst_current <= 1'b0;
-    end else if (!src_alive_sync) begin
+  // current: copied since the last reset of the source; a reset of the destination keeps the copy
+  always @(posedge dst_clk or negedge src_alive_dst) begin
+    if (!src_alive_dst) begin
       dst_current <= 1'b0;
     end else if (capture) begin
       dst_current <= 1'b1;

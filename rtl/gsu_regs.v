@@ -80,10 +80,8 @@ module gsu_regs (
   reg  [31:0]  read_value;
 
   wire [164:0] config_copy;
-  wire         config_current;
 
   wire [36:0]  status_copy;
-  wire         status_valid;
   wire         status_current;
   wire [36:0]  status_view;
 
@@ -163,7 +161,7 @@ module gsu_regs (
   end
 
   // read data, taken from the next values so a read right after a write sees it
-  assign status_view = (status_valid && status_current) ? status_copy : 37'd0;
+  assign status_view = status_current ? status_copy : 37'd0;
 
   always @* begin
     read_value = 32'd0;
@@ -205,11 +203,11 @@ module gsu_regs (
     .dst_rst_n   (rst_n),
     .dst_data    (config_copy),
     .dst_valid   (reg_valid),
-    .dst_current (config_current)
+    .dst_current ()
   );
 
-  // a stale ENABLE must not start a batch while the register file is in reset
-  assign reg_enable = config_copy[162] && config_current;
+  // a stale ENABLE must not start a batch after a reset of either side
+  assign reg_enable = config_copy[162] && reg_valid;
   assign reg_two_hop = config_copy[164];
   assign reg_feat_en = config_copy[163];
   assign reg_fanout0 = config_copy[161:157];
@@ -228,7 +226,7 @@ module gsu_regs (
     .dst_clk     (hclk),
     .dst_rst_n   (hrst_n),
     .dst_data    (status_copy),
-    .dst_valid   (status_valid),
+    .dst_valid   (),
     .dst_current (status_current)
   );
 

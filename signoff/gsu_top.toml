@@ -83,13 +83,13 @@ reason = "held while the request toggle is in flight and taken two synchronizer 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_regs.u_config_cdc.u_src_alive_sync.stage1"]
-reason = "the register reset, synchronized into clk so that the core drops its copy of the configuration"
+to = ["u_regs.u_config_cdc.u_src_reset_sync.stage1", "u_regs.u_config_cdc.u_src_reset_sync.stage2", "u_regs.u_status_cdc.u_dst_reset_sync.stage1", "u_regs.u_status_cdc.u_dst_reset_sync.stage2"]
+reason = "the register reset, asserted at once and released through a reset synchronizer in clk, clears the clk side of both bus handshakes"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n[8]"]
-reason = "the core reset, synchronized into hclk so that the status reads the core as not ready"
+reason = "the core reset, asserted at once and released through a reset synchronizer in hclk, clears the hclk side of both bus handshakes"
 
 [[crossing]]
 scheme = "reset"
