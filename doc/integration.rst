@@ -126,8 +126,10 @@ Streams
 -------
 
 The receiver of ``m_edge`` and ``m_feat`` must keep accepting feature rows while it waits for the edge
-stream, because a full landing buffer stops inserts and therefore edge records. The edge stream never
-waits for the feature stream.
+stream, because a full landing buffer stops inserts and therefore edge records. It must also keep
+accepting edge records while it waits for feature rows, because every insert leaves a record on the
+edge stream and inserts stop while records cannot leave. The end of the edge stream does not wait for
+feature rows.
 
 Bumps
 -----

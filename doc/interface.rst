@@ -33,7 +33,7 @@ register advances, so no path runs combinationally from an input port to an outp
    * - ``hclk``
      - in
      - 1
-     - register clock, 2.5 ns
+     - register clock, 2.5 ns or slower, at any phase to ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -145,7 +145,8 @@ register advances, so no path runs combinationally from an input port to an outp
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan shift enable; test mode takes both resets straight from their pins
+     - scan shift enable; test mode takes both resets straight from their pins. Apart from its resets,
+       the unit works in test mode as in functional mode.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 80
@@ -157,7 +158,7 @@ Batch operation
 A batch starts with the first seed accepted after CTRL.ENABLE is set and ends with the seed that carries
 ``s_seed_tlast``. The configuration registers are copied into the core when the batch starts, so writes
 during a batch take effect at the next batch. Accepted seeds are numbered from 0 in arrival order. This
-position is 16 bits wide and wraps.
+position is 16 bits wide and wraps. ``s_seed_tready`` is 0 while ENABLE is clear and no batch is open.
 
 Every node has a home slice given by the hash below. The home slice stores the node in its remap table
 and the slot number becomes the node's local ID. A seed is stored at level 0. The neighbors sampled while
@@ -194,9 +195,13 @@ The feature stream ends with an end marker beat (``m_feat_tuser[12]`` = 1, ``tda
 feature row of the batch has left. With FEAT_EN clear the end marker is the only beat of the batch.
 
 Each slice then clears its table in 128 cycles, and ``s_seed_tready`` stays low until the clear is done.
+The clear starts once both end beats have been taken, and ``s_seed_tready`` rises at most 160 cycles
+after the later of them.
 
 The receiver must keep accepting feature rows while it waits for the edge stream. A full landing buffer
-stops new inserts, and therefore new edge records, until feature rows leave. The edge stream never waits
+stops new inserts, and therefore new edge records, until feature rows leave. The receiver must also keep
+accepting edge records while it waits for feature rows, because every insert leaves a record on the edge
+stream and inserts stop while records cannot leave. The edge stream never waits
 on the feature stream, so a receiver that collects all edges before it takes any feature row still
 completes the batch as long as it takes feature rows while edge records are still arriving.
 
@@ -312,8 +317,9 @@ holds part of the list. A feature read is one beat.
 The memory may return reads of different IDs in any order. The unit reserves space for every read before
 it issues it, so ``rready`` never falls. A beat whose ID names no outstanding read is dropped and flagged
 as an unexpected beat. A beat with SLVERR or DECERR is flagged as an AXI error. A row pointer read with an
-error gives the node degree 0, a column beat with an error gives no neighbors, and a feature row with an
-error is still sent.
+error gives the node degree 0, a column beat with an error gives no neighbors and the index ``i`` of the
+later neighbors counts only the neighbors delivered, and a feature row with an error is still sent. A
+beat that arrives while no batch is open is dropped and flagged in no batch.
 
 Registers
 ---------
@@ -353,7 +359,7 @@ The registers are in the ``hclk`` domain and have zero wait states.
      - COLIDX_BASE_LO
      - rw
      - 0
-     - address bits 31:0; bits 1:0 taken as 0
+     - address bits 31:0; bits 1:0 are kept but taken as 0
    * - 0x14
      - COLIDX_BASE_HI
      - rw
@@ -363,7 +369,7 @@ The registers are in the ``hclk`` domain and have zero wait states.
      - FEAT_BASE_LO
      - rw
      - 0
-     - address bits 31:0; bits 5:0 taken as 0
+     - address bits 31:0; bits 5:0 are kept but taken as 0
    * - 0x1C
      - FEAT_BASE_HI
      - rw
@@ -384,20 +390,25 @@ The registers are in the ``hclk`` domain and have zero wait states.
      - LAST_ERRORS
      - ro
      - 
-     - errors of the last closed batch: 0 table overflow, 1 AXI error, 2 unexpected beat
+     - errors of the last closed batch, 0 after a core reset until a batch closes: 0 table overflow,
+       1 AXI error, 2 unexpected beat
    * - 0x2C
      - LAST_OVERFLOW
      - ro
      - 
-     - 15:0 inserts dropped in the last closed batch, saturating
+     - 15:0 inserts dropped in the last closed batch, saturating; 0 after a core reset until a batch
+       closes
    * - 0x3C
      - ID
      - ro
      - 0x47530100
      - block identification
 
-Other offsets read 0 and ignore writes. STATUS and the LAST registers follow the core a few cycles
-late, because they cross from ``clk`` to ``hclk``.
+Other offsets read 0 and ignore writes. Bits outside the listed fields read 0 and ignore writes. The
+registers cross to the core and back by handshakes. With ``hclk`` at 2.5 ns, a register write reaches
+the core within 20 ``clk`` cycles of its data phase, a register reset clears ENABLE in the core within 5
+``clk`` cycles, and STATUS and the LAST registers show the core's state of at most 8 ``hclk`` cycles
+before.
 
 Resets
 ------
@@ -424,5 +435,5 @@ effect.
 
 No port accepts a transfer while the logic behind it is in reset. While the core is in reset,
 ``s_seed_tready``, ``m_edge_tvalid``, ``m_feat_tvalid``, ``arvalid`` and ``rready`` are 0 and every
-other output is 0 as well. During ``hresetn``, ``ahb_hreadyout`` is 1 and a transfer has no effect. The ring registers have no reset and keep running
+other output is 0 as well, apart from ``arsize`` and ``arburst``, which stay 6 and INCR. During ``hresetn``, ``ahb_hreadyout`` is 1 and a transfer has no effect. The ring registers have no reset and keep running
 through both resets, because the ring belongs to the matrix clusters on either side.
