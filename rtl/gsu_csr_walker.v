@@ -43,7 +43,7 @@ module gsu_csr_walker (
   output wire [31:0]  task_key,
   output wire [8:0]   task_lid,
   output wire         task_hop,
-  output wire [23:0]  task_degree,
+  output wire [24:0]  task_degree,
   output wire [3:0]   task_offset,
   output wire [5:0]   task_row,
 
@@ -65,7 +65,7 @@ module gsu_csr_walker (
   reg [15:0] entry_await;
   reg [15:0] entry_done;
   reg [39:0] entry_addr [0:15];
-  reg [23:0] entry_degree [0:15];
+  reg [24:0] entry_degree [0:15];
 
   reg [4:0] tail;
   reg [4:0] issue_ptr;
@@ -90,8 +90,8 @@ module gsu_csr_walker (
   wire        beat_two;
   wire [2:0]  beat_word;
   wire [2:0]  beat_word_next;
-  reg  [39:0] beat_p0;
-  reg  [39:0] beat_p1;
+  reg  [63:0] beat_p0;
+  reg  [63:0] beat_p1;
   integer     k;
 
   assign beat_entry = ptr_beat_tag[3:0];
@@ -102,14 +102,14 @@ module gsu_csr_walker (
   assign ptr_unexpected = ptr_beat_valid && !beat_known;
 
   always @(*) begin
-    beat_p0 = 40'd0;
-    beat_p1 = 40'd0;
+    beat_p0 = 64'd0;
+    beat_p1 = 64'd0;
     for (k = 0; k < 8; k = k + 1) begin
       if (beat_word == k[2:0]) begin
-        beat_p0 = beat_data[64*k +: 40];
+        beat_p0 = beat_data[64*k +: 64];
       end
       if (beat_word_next == k[2:0]) begin
-        beat_p1 = beat_data[64*k +: 40];
+        beat_p1 = beat_data[64*k +: 64];
       end
     end
   end
@@ -119,8 +119,8 @@ module gsu_csr_walker (
   reg        cap_first;
   reg        cap_two;
   reg        cap_error;
-  reg [39:0] cap_p0;
-  reg [39:0] cap_p1;
+  reg [63:0] cap_p0;
+  reg [63:0] cap_p1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -129,8 +129,8 @@ module gsu_csr_walker (
       cap_first <= 1'b0;
       cap_two <= 1'b0;
       cap_error <= 1'b0;
-      cap_p0 <= 40'd0;
-      cap_p1 <= 40'd0;
+      cap_p0 <= 64'd0;
+      cap_p1 <= 64'd0;
     end else begin
       cap_valid <= beat_known;
       if (beat_known) begin
@@ -145,27 +145,28 @@ module gsu_csr_walker (
   end
 
   // pointer capture, stage 2: degree and column address
-  wire [39:0] start_ptr;
+  wire [63:0] start_ptr;
   wire        start_error;
-  wire [40:0] degree_diff;
-  wire [23:0] degree_value;
+  wire [64:0] degree_diff;
+  wire [24:0] degree_value;
   wire [39:0] column_addr;
   wire        cap_final;
 
+  // the first pointer of a pair waits in the entry's address and degree fields
   assign cap_final = cap_valid && !cap_first;
-  assign start_ptr = cap_two ? entry_addr[cap_entry] : cap_p0;
+  assign start_ptr = cap_two ? {entry_degree[cap_entry][23:0], entry_addr[cap_entry]} : cap_p0;
   assign start_error = cap_error || (cap_two && entry_error[cap_entry]);
   assign degree_diff = {1'b0, cap_p1} - {1'b0, start_ptr};
-  // a falling pointer pair is taken as an empty list
-  assign degree_value = (start_error || degree_diff[40]) ? 24'd0 :
-                        ((|degree_diff[39:24]) ? 24'hffffff : degree_diff[23:0]);
+  // a falling pointer pair is taken as an empty list, and scans stop at 2^24 neighbors
+  assign degree_value = (start_error || degree_diff[64]) ? 25'd0 :
+                        ((|degree_diff[63:24]) ? 25'h1000000 : {1'b0, degree_diff[23:0]});
   assign column_addr = cfg_colidx_base + {start_ptr[37:0], 2'b00};
 
   // hand-off queue, nodes with column rows reserved or being reserved
   reg [31:0]            queue_key [0:QUEUE_DEPTH-1];
   reg [8:0]             queue_lid [0:QUEUE_DEPTH-1];
   reg [QUEUE_DEPTH-1:0] queue_hop;
-  reg [23:0]            queue_degree [0:QUEUE_DEPTH-1];
+  reg [24:0]            queue_degree [0:QUEUE_DEPTH-1];
   reg [3:0]             queue_offset [0:QUEUE_DEPTH-1];
   reg [5:0]             queue_row [0:QUEUE_DEPTH-1];
   reg [QUEUE_BITS:0]    queue_tail;
@@ -197,8 +198,8 @@ module gsu_csr_walker (
 
   assign column_slot = column_ptr[3:0];
   assign column_start = !col_active && (column_ptr != tail) && entry_done[column_slot] && queue_room;
-  assign column_words = {21'd0, entry_addr[column_slot][5:2]} + {1'b0, entry_degree[column_slot]} + 25'd15;
-  assign column_beats = (entry_degree[column_slot] == 24'd0) ? 21'd0 : column_words[24:4];
+  assign column_words = {21'd0, entry_addr[column_slot][5:2]} + entry_degree[column_slot] + 25'd15;
+  assign column_beats = (entry_degree[column_slot] == 25'd0) ? 21'd0 : column_words[24:4];
   assign col_ar_free = !col_ar_valid || col_ar_ready;
   assign col_issue = col_active && (row_state[col_tail[4:0]] == ROW_FREE) && col_ar_free;
 
@@ -206,7 +207,7 @@ module gsu_csr_walker (
   wire queue_push;
   wire retire;
 
-  assign queue_push = column_start && (entry_degree[column_slot] != 24'd0);
+  assign queue_push = column_start && (entry_degree[column_slot] != 25'd0);
   assign task_valid = (queue_count != {(QUEUE_BITS+1){1'b0}});
   assign retire = task_valid && task_ready;
   assign task_key = queue_key[queue_slot];
@@ -231,7 +232,7 @@ module gsu_csr_walker (
         entry_lid[k] <= 9'd0;
         entry_word[k] <= 3'd0;
         entry_addr[k] <= 40'd0;
-        entry_degree[k] <= 24'd0;
+        entry_degree[k] <= 25'd0;
       end
     end else begin
       if (push) begin
@@ -250,7 +251,8 @@ module gsu_csr_walker (
       end
 
       if (cap_valid && cap_first) begin
-        entry_addr[cap_entry] <= cap_p0;
+        entry_addr[cap_entry] <= cap_p0[39:0];
+        entry_degree[cap_entry] <= {1'b0, cap_p0[63:40]};
         entry_error[cap_entry] <= cap_error;
       end
       if (cap_final) begin
@@ -275,7 +277,7 @@ module gsu_csr_walker (
       for (k = 0; k < QUEUE_DEPTH; k = k + 1) begin
         queue_key[k] <= 32'd0;
         queue_lid[k] <= 9'd0;
-        queue_degree[k] <= 24'd0;
+        queue_degree[k] <= 25'd0;
         queue_offset[k] <= 4'd0;
         queue_row[k] <= 6'd0;
       end

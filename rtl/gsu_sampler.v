@@ -13,7 +13,7 @@ module gsu_sampler #(
   input  wire [31:0]               task_key,
   input  wire [8:0]                task_lid,
   input  wire                      task_hop,
-  input  wire [23:0]               task_degree,
+  input  wire [24:0]               task_degree,
   input  wire [3:0]                task_offset,
   input  wire [5:0]                task_row,
 

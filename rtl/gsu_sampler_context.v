@@ -10,7 +10,7 @@ module gsu_sampler_context (
   input  wire [31:0]  task_key,
   input  wire [8:0]   task_lid,
   input  wire         task_hop,
-  input  wire [23:0]  task_degree,
+  input  wire [24:0]  task_degree,
   input  wire [3:0]   task_offset,
   input  wire [5:0]   task_row,
   output wire         busy,
@@ -36,7 +36,7 @@ module gsu_sampler_context (
   reg [8:0]   lid;
   reg         hop;
   reg [4:0]   fanout;
-  reg [23:0]  words_left;
+  reg [24:0]  words_left;
   reg         first_beat;
   reg [3:0]   first_offset;
   reg [5:0]   next_row;
@@ -46,7 +46,7 @@ module gsu_sampler_context (
   reg [511:0] scan;
   reg [3:0]   word;
   reg [4:0]   scan_count;
-  reg [23:0]  index;
+  reg [24:0]  index;
   reg         send_busy;
   reg [4:0]   send_slot;
   reg [4:0]   send_total;
@@ -65,12 +65,12 @@ module gsu_sampler_context (
   assign load_row = next_row[4:0];
   assign row_ready = col_landed[next_row[4:0]] && (col_lap[next_row[4:0]] == next_row[5]);
   // the next beat may replace the scan register early only while no emit can stall
-  assign load_req = active && (words_left != 24'd0) && !load_pending &&
+  assign load_req = active && (words_left != 25'd0) && !load_pending &&
                     ((scan_count == 5'd0) || ((scan_count <= 5'd2) && !send_busy)) && row_ready;
   assign load_take = load_req && load_grant;
   assign beat_start = first_beat ? {1'b0, first_offset} : 5'd0;
   assign beat_room = 5'd16 - beat_start;
-  assign beat_count = (words_left < {19'd0, beat_room}) ? words_left[4:0] : beat_room;
+  assign beat_count = (words_left < {20'd0, beat_room}) ? words_left[4:0] : beat_room;
 
   // scan one neighbor a cycle
   wire        emit;
@@ -81,7 +81,7 @@ module gsu_sampler_context (
   // while the previous node is sent from the reservoir, a fill may only take a slot already
   // sent or never to be sent, and a replacement waits for the send to finish
   assign emit_free = !send_busy ||
-                     ((index[23:5] == 19'd0) && (index[4:0] < fanout) &&
+                     ((index[24:5] == 20'd0) && (index[4:0] < fanout) &&
                       ((index[4:0] < send_slot) || (index[4:0] >= send_total)));
   assign emit = (scan_count != 5'd0) && emit_free;
 
@@ -99,7 +99,7 @@ module gsu_sampler_context (
   wire [31:0] mix_c;
   wire [15:0] mix_d;
 
-  assign mix_b = key ^ cfg_batch_seed ^ {index, hop, 7'd0};
+  assign mix_b = key ^ cfg_batch_seed ^ {index[23:0], hop, 7'd0};
   assign mix_c = mix_b ^ {mix_b[4:0], mix_b[31:5]} ^ {mix_b[15:0], mix_b[31:16]};
   assign mix_d = mix_c[15:0] ^ mix_c[26:11] ^ {mix_c[7:0], mix_c[31:24]};
 
@@ -134,9 +134,9 @@ module gsu_sampler_context (
   wire scan_done;
   wire [4:0] sampled;
 
-  assign scan_done = active && !send_busy && (words_left == 24'd0) && !load_pending &&
+  assign scan_done = active && !send_busy && (words_left == 25'd0) && !load_pending &&
                      (scan_count == 5'd0) && !draw_valid && !mult_valid;
-  assign sampled = ({19'd0, fanout} < index) ? fanout : index[4:0];
+  assign sampled = ({20'd0, fanout} < index) ? fanout : index[4:0];
 
   assign busy = active;
   assign sending = send_busy;
@@ -175,7 +175,7 @@ module gsu_sampler_context (
       lid <= 9'd0;
       hop <= 1'b0;
       fanout <= 5'd0;
-      words_left <= 24'd0;
+      words_left <= 25'd0;
       first_beat <= 1'b0;
       first_offset <= 4'd0;
       next_row <= 6'd0;
@@ -184,7 +184,7 @@ module gsu_sampler_context (
       pending_count <= 5'd0;
       word <= 4'd0;
       scan_count <= 5'd0;
-      index <= 24'd0;
+      index <= 25'd0;
     end else if (start) begin
       active <= 1'b1;
       key <= task_key;
@@ -197,14 +197,14 @@ module gsu_sampler_context (
       next_row <= task_row;
       load_pending <= 1'b0;
       scan_count <= 5'd0;
-      index <= 24'd0;
+      index <= 25'd0;
     end else begin
       if (load_take) begin
         load_pending <= 1'b1;
         pending_start <= beat_start[3:0];
         // a beat read with an error is loaded and skipped
         pending_count <= col_error[next_row[4:0]] ? 5'd0 : beat_count;
-        words_left <= words_left - {19'd0, beat_count};
+        words_left <= words_left - {20'd0, beat_count};
         next_row <= next_row + 6'd1;
         first_beat <= 1'b0;
       end
@@ -219,7 +219,7 @@ module gsu_sampler_context (
       end
 
       if (emit) begin
-        index <= index + 24'd1;
+        index <= index + 25'd1;
       end
 
       if (scan_done) begin
@@ -266,8 +266,8 @@ module gsu_sampler_context (
       if (emit) begin
         draw_key <= emit_key;
         draw_r <= mix_d;
-        draw_count <= {1'b0, index} + 25'd1;
-        draw_fill <= (index < {19'd0, fanout});
+        draw_count <= index + 25'd1;
+        draw_fill <= (index < {20'd0, fanout});
         draw_slot <= index[3:0];
       end
 

@@ -400,7 +400,7 @@ module gsu_slice #(
   wire [31:0] task_key;
   wire [8:0]  task_lid;
   wire        task_hop;
-  wire [23:0] task_degree;
+  wire [24:0] task_degree;
   wire [3:0]  task_offset;
   wire [5:0]  task_row;
   wire        walker_idle;
