@@ -146,11 +146,13 @@ module gsu_axi_port (
   assign m_axi_arid = {ar_q[46:45], ar_q[43:34]};
   assign m_axi_arlen = {7'd0, ar_q[44]};
 
+  // The credit returns at the AR handshake, which tells the slice that its oldest read is outstanding.
+  // It reaches the slice no later than a beat of that read, since both take one register here.
   always @(posedge clk) begin
     if (!rst_n) begin
       ar_credit <= 4'd0;
     end else begin
-      ar_credit <= pop;
+      ar_credit <= (m_axi_arvalid && m_axi_arready) ? (4'd1 << ar_q[46:45]) : 4'd0;
     end
   end
 

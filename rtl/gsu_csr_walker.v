@@ -12,10 +12,13 @@ module gsu_csr_walker (
 
   input  wire         ptr_beat_valid,
   input  wire [7:0]   ptr_beat_tag,
-  input  wire         ptr_beat_last,
   input  wire         ptr_beat_error,
   input  wire [511:0] beat_data,
   output wire         ptr_unexpected,
+
+  input  wire         ptr_accept_valid,
+  input  wire         col_accept_valid,
+  input  wire [4:0]   accept_tag,
 
   input  wire         col_beat_valid,
   input  wire [4:0]   col_beat_row,
@@ -53,6 +56,7 @@ module gsu_csr_walker (
   localparam ROW_FREE = 2'd0;
   localparam ROW_RESERVED = 2'd1;
   localparam ROW_LANDED = 2'd2;
+  localparam ROW_ISSUED = 2'd3;
   localparam QUEUE_BITS = 4;
   localparam QUEUE_DEPTH = 1 << QUEUE_BITS;
 
@@ -61,8 +65,9 @@ module gsu_csr_walker (
   reg [8:0]  entry_lid [0:15];
   reg [15:0] entry_hop;
   reg [2:0]  entry_word [0:15];
+  reg [15:0] entry_half;
+  reg [1:0]  entry_reads [0:15];
   reg [15:0] entry_error;
-  reg [15:0] entry_await;
   reg [15:0] entry_done;
   reg [39:0] entry_addr [0:15];
   reg [24:0] entry_degree [0:15];
@@ -88,17 +93,23 @@ module gsu_csr_walker (
   wire [3:0]  beat_entry;
   wire        beat_known;
   wire        beat_two;
+  wire        beat_first;
+  wire        beat_done;
   wire [2:0]  beat_word;
   wire [2:0]  beat_word_next;
   reg  [63:0] beat_p0;
   reg  [63:0] beat_p1;
   integer     k;
 
+  // an entry takes beats only while one of its reads is accepted on AR and not yet answered
   assign beat_entry = ptr_beat_tag[3:0];
-  assign beat_known = ptr_beat_valid && (ptr_beat_tag[7:4] == 4'd0) && entry_await[beat_entry];
+  assign beat_known = ptr_beat_valid && (ptr_beat_tag[7:4] == 4'd0) && (entry_reads[beat_entry] != 2'd0);
   assign beat_word = entry_word[beat_entry];
   assign beat_word_next = beat_word + 3'd1;
   assign beat_two = (beat_word == 3'd7);
+  assign beat_first = beat_two && !entry_half[beat_entry];
+  // every beat ends its read but the first of a burst
+  assign beat_done = beat_known && !beat_first;
   assign ptr_unexpected = ptr_beat_valid && !beat_known;
 
   always @(*) begin
@@ -135,7 +146,7 @@ module gsu_csr_walker (
       cap_valid <= beat_known;
       if (beat_known) begin
         cap_entry <= beat_entry;
-        cap_first <= beat_two && !ptr_beat_last;
+        cap_first <= beat_first;
         cap_two <= beat_two;
         cap_error <= ptr_beat_error;
         cap_p0 <= beat_p0;
@@ -224,13 +235,14 @@ module gsu_csr_walker (
       issue_ptr <= 5'd0;
       column_ptr <= 5'd0;
       entry_hop <= 16'd0;
+      entry_half <= 16'd0;
       entry_error <= 16'd0;
-      entry_await <= 16'd0;
       entry_done <= 16'd0;
       for (k = 0; k < 16; k = k + 1) begin
         entry_key[k] <= 32'd0;
         entry_lid[k] <= 9'd0;
         entry_word[k] <= 3'd0;
+        entry_reads[k] <= 2'd0;
         entry_addr[k] <= 40'd0;
         entry_degree[k] <= 25'd0;
       end
@@ -246,8 +258,20 @@ module gsu_csr_walker (
 
       if (ptr_issue) begin
         entry_word[issue_ptr[3:0]] <= ptr_sum[2:0];
-        entry_await[issue_ptr[3:0]] <= 1'b1;
+        entry_half[issue_ptr[3:0]] <= 1'b0;
         issue_ptr <= issue_ptr + 5'd1;
+      end
+
+      // reads of each entry accepted on AR and not yet answered
+      for (k = 0; k < 16; k = k + 1) begin
+        if ((ptr_accept_valid && (accept_tag[3:0] == k[3:0])) && !(beat_done && (beat_entry == k[3:0]))) begin
+          entry_reads[k] <= entry_reads[k] + 2'd1;
+        end else if (!(ptr_accept_valid && (accept_tag[3:0] == k[3:0])) && beat_done && (beat_entry == k[3:0])) begin
+          entry_reads[k] <= entry_reads[k] - 2'd1;
+        end
+      end
+      if (beat_known && beat_first) begin
+        entry_half[beat_entry] <= 1'b1;
       end
 
       if (cap_valid && cap_first) begin
@@ -259,7 +283,6 @@ module gsu_csr_walker (
         entry_addr[cap_entry] <= column_addr;
         entry_degree[cap_entry] <= degree_value;
         entry_done[cap_entry] <= 1'b1;
-        entry_await[cap_entry] <= 1'b0;
       end
 
       if (column_start) begin
@@ -356,7 +379,10 @@ module gsu_csr_walker (
         row_lap[col_tail[4:0]] <= col_tail[5];
         col_tail <= col_tail + 6'd1;
       end
-      if (col_beat_valid && (row_state[col_beat_row] == ROW_RESERVED)) begin
+      if (col_accept_valid && (row_state[accept_tag[4:0]] == ROW_RESERVED)) begin
+        row_state[accept_tag[4:0]] <= ROW_ISSUED;
+      end
+      if (col_beat_valid && (row_state[col_beat_row] == ROW_ISSUED)) begin
         row_state[col_beat_row] <= ROW_LANDED;
         row_error[col_beat_row] <= col_beat_error;
       end
@@ -369,7 +395,7 @@ module gsu_csr_walker (
   genvar g;
   generate
     for (g = 0; g < 32; g = g + 1) begin : g_row
-      assign col_awaiting[g] = (row_state[g] == ROW_RESERVED);
+      assign col_awaiting[g] = (row_state[g] == ROW_ISSUED);
       assign col_landed[g] = (row_state[g] == ROW_LANDED);
     end
   endgenerate

@@ -96,7 +96,6 @@ module gsu_slice #(
   reg [511:0] r_data_q;
   reg [11:0]  r_id_q;
   reg         r_error_q;
-  reg         r_last_q;
   reg [7:0]   req_out_credit_q;
   reg         req_in_valid_q;
   reg [55:0]  req_in_data_q;
@@ -128,7 +127,6 @@ module gsu_slice #(
       r_data_q <= 512'd0;
       r_id_q <= 12'd0;
       r_error_q <= 1'b0;
-      r_last_q <= 1'b0;
       req_out_credit_q <= 8'd0;
       req_in_valid_q <= 1'b0;
       req_in_data_q <= 56'd0;
@@ -158,7 +156,6 @@ module gsu_slice #(
       r_data_q <= r_data;
       r_id_q <= r_id;
       r_error_q <= r_resp[1];
-      r_last_q <= r_last;
       req_out_credit_q <= xbar_req_out_credit;
       req_in_valid_q <= xbar_req_in_valid;
       req_in_data_q <= xbar_req_in_data;
@@ -379,6 +376,39 @@ module gsu_slice #(
   assign beat_ptr = beat_mine && (r_id_q[9:8] == 2'b01);
   assign beat_other = beat_mine && r_id_q[9];
 
+  // A credit returns when the port's AR handshake takes a read of this slice, and reads pass the port
+  // in order. The read at the head of this queue is then outstanding and its row or entry may take beats.
+  reg  [9:0] sent_id [0:3];
+  reg  [1:0] sent_head;
+  reg  [1:0] sent_tail;
+  wire [9:0] accept_id;
+  wire       ptr_accept;
+  wire       col_accept;
+  wire       feat_accept;
+
+  assign accept_id = sent_id[sent_head];
+  assign ptr_accept = ar_credit_q && (accept_id[9:8] == 2'b01);
+  assign col_accept = ar_credit_q && (accept_id[9:5] == 5'b00111);
+  assign feat_accept = ar_credit_q && (accept_id[9:8] == 2'b00) && (accept_id[7:5] != 3'b111);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent_head <= 2'd0;
+      sent_tail <= 2'd0;
+      for (k = 0; k < 4; k = k + 1) begin
+        sent_id[k] <= 10'd0;
+      end
+    end else begin
+      if (ar_valid) begin
+        sent_id[sent_tail] <= ar_id[9:0];
+        sent_tail <= sent_tail + 2'd1;
+      end
+      if (ar_credit_q) begin
+        sent_head <= sent_head + 2'd1;
+      end
+    end
+  end
+
   // csr walker
   wire        ptr_ar_valid;
   wire        ptr_ar_ready;
@@ -417,10 +447,12 @@ module gsu_slice #(
     .node_hop        (node_hop),
     .ptr_beat_valid  (beat_ptr),
     .ptr_beat_tag    (r_id_q[7:0]),
-    .ptr_beat_last   (r_last_q),
     .ptr_beat_error  (beat_error),
     .beat_data       (r_data_q),
     .ptr_unexpected  (ptr_unexpected),
+    .ptr_accept_valid (ptr_accept),
+    .col_accept_valid (col_accept),
+    .accept_tag      (accept_id[4:0]),
     .col_beat_valid  (beat_land && (r_id_q[7:5] == 3'b111)),
     .col_beat_row    (r_id_q[4:0]),
     .col_beat_error  (beat_error),
@@ -514,6 +546,8 @@ module gsu_slice #(
     .beat_data           (r_data_q),
     .col_awaiting        (col_awaiting),
     .beat_unexpected     (land_unexpected),
+    .feat_accept_valid   (feat_accept),
+    .feat_accept_row     (accept_id[7:0]),
     .fetch_valid         (fetch_valid),
     .fetch_ready         (fetch_ready),
     .fetch_key           (fetch_key),
