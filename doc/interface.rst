@@ -61,7 +61,7 @@ register advances, so no path runs combinationally from an input port to an outp
    * - ``mN_axi_arlen``
      - out
      - 8
-     - 0, or 1 for a row pointer pair that straddles a 64-byte boundary
+     - 0, or 1 for a row pointer pair that straddles a 64-byte boundary within a 4 KB page
    * - ``mN_axi_arsize``, ``arburst``
      - out
      - 3, 2
@@ -292,8 +292,10 @@ Reads
 -----
 
 Every read is 64 bytes from an aligned address. The read of a node's two row pointers is one beat, or two
-beats (``arlen`` = 1) when ``v mod 8 = 7``. Column indices are read one beat per 64-byte block that
-holds part of the list. A feature read is one beat.
+beats (``arlen`` = 1) when the pair straddles a 64-byte boundary, that is when
+(ROWPTR_BASE + 8v) mod 64 = 56. A pair that straddles a 4 KB boundary, where
+(ROWPTR_BASE + 8v) mod 4096 = 4088, is read instead as two single-beat reads with the same ID. Column
+indices are read one beat per 64-byte block that holds part of the list. A feature read is one beat.
 
 .. list-table::
    :header-rows: 1

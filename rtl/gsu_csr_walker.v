@@ -65,6 +65,7 @@ module gsu_csr_walker (
   reg [8:0]  entry_lid [0:15];
   reg [15:0] entry_hop;
   reg [2:0]  entry_word [0:15];
+  reg [15:0] entry_split;
   reg [15:0] entry_half;
   reg [1:0]  entry_reads [0:15];
   reg [15:0] entry_error;
@@ -75,12 +76,14 @@ module gsu_csr_walker (
   reg [4:0] tail;
   reg [4:0] issue_ptr;
   reg [4:0] column_ptr;
+  reg       issue_second;
 
   wire [4:0] ring_count;
   wire       push;
   wire       ptr_issue;
   wire       ptr_ar_free;
   wire [36:0] ptr_sum;
+  wire       ptr_split;
 
   assign ring_count = tail - column_ptr;
   assign node_ready = (ring_count != 5'd16);
@@ -88,6 +91,8 @@ module gsu_csr_walker (
   assign ptr_ar_free = !ptr_ar_valid || ptr_ar_ready;
   assign ptr_issue = (issue_ptr != tail) && ptr_ar_free;
   assign ptr_sum = cfg_rowptr_base[39:3] + {5'd0, entry_key[issue_ptr[3:0]]};
+  // a pair across a 4 KB page is read as two single beats, since no burst may cross the page
+  assign ptr_split = (ptr_sum[8:0] == 9'h1ff);
 
   // pointer capture, stage 1
   wire [3:0]  beat_entry;
@@ -109,7 +114,7 @@ module gsu_csr_walker (
   assign beat_two = (beat_word == 3'd7);
   assign beat_first = beat_two && !entry_half[beat_entry];
   // every beat ends its read but the first of a burst
-  assign beat_done = beat_known && !beat_first;
+  assign beat_done = beat_known && !(beat_first && !entry_split[beat_entry]);
   assign ptr_unexpected = ptr_beat_valid && !beat_known;
 
   always @(*) begin
@@ -234,7 +239,9 @@ module gsu_csr_walker (
       tail <= 5'd0;
       issue_ptr <= 5'd0;
       column_ptr <= 5'd0;
+      issue_second <= 1'b0;
       entry_hop <= 16'd0;
+      entry_split <= 16'd0;
       entry_half <= 16'd0;
       entry_error <= 16'd0;
       entry_done <= 16'd0;
@@ -256,10 +263,16 @@ module gsu_csr_walker (
         tail <= tail + 5'd1;
       end
 
-      if (ptr_issue) begin
+      if (ptr_issue && !issue_second) begin
         entry_word[issue_ptr[3:0]] <= ptr_sum[2:0];
+        entry_split[issue_ptr[3:0]] <= ptr_split;
         entry_half[issue_ptr[3:0]] <= 1'b0;
-        issue_ptr <= issue_ptr + 5'd1;
+      end
+      if (ptr_issue) begin
+        issue_second <= ptr_split && !issue_second;
+        if (!ptr_split || issue_second) begin
+          issue_ptr <= issue_ptr + 5'd1;
+        end
       end
 
       // reads of each entry accepted on AR and not yet answered
@@ -330,10 +343,13 @@ module gsu_csr_walker (
       ptr_ar_len <= 1'b0;
     end else if (ptr_ar_free) begin
       ptr_ar_valid <= ptr_issue;
-      if (ptr_issue) begin
+      if (ptr_issue && issue_second) begin
+        ptr_ar_addr <= {ptr_ar_addr[39:6] + 34'd1, 6'd0};
+        ptr_ar_len <= 1'b0;
+      end else if (ptr_issue) begin
         ptr_ar_addr <= {ptr_sum[36:3], 6'd0};
         ptr_ar_tag <= {4'd0, issue_ptr[3:0]};
-        ptr_ar_len <= (ptr_sum[2:0] == 3'd7);
+        ptr_ar_len <= (ptr_sum[2:0] == 3'd7) && !ptr_split;
       end
     end
   end
