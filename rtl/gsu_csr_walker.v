@@ -12,10 +12,13 @@ module gsu_csr_walker (
 
   input  wire         ptr_beat_valid,
   input  wire [7:0]   ptr_beat_tag,
-  input  wire         ptr_beat_last,
   input  wire         ptr_beat_error,
   input  wire [511:0] beat_data,
   output wire         ptr_unexpected,
+
+  input  wire         ptr_accept_valid,
+  input  wire         col_accept_valid,
+  input  wire [4:0]   accept_tag,
 
   input  wire         col_beat_valid,
   input  wire [4:0]   col_beat_row,
@@ -43,7 +46,7 @@ module gsu_csr_walker (
   output wire [31:0]  task_key,
   output wire [8:0]   task_lid,
   output wire         task_hop,
-  output wire [23:0]  task_degree,
+  output wire [24:0]  task_degree,
   output wire [3:0]   task_offset,
   output wire [5:0]   task_row,
 
@@ -53,6 +56,7 @@ module gsu_csr_walker (
   localparam ROW_FREE = 2'd0;
   localparam ROW_RESERVED = 2'd1;
   localparam ROW_LANDED = 2'd2;
+  localparam ROW_ISSUED = 2'd3;
   localparam QUEUE_BITS = 4;
   localparam QUEUE_DEPTH = 1 << QUEUE_BITS;
 
@@ -61,21 +65,25 @@ module gsu_csr_walker (
   reg [8:0]  entry_lid [0:15];
   reg [15:0] entry_hop;
   reg [2:0]  entry_word [0:15];
+  reg [15:0] entry_split;
+  reg [15:0] entry_half;
+  reg [1:0]  entry_reads [0:15];
   reg [15:0] entry_error;
-  reg [15:0] entry_await;
   reg [15:0] entry_done;
   reg [39:0] entry_addr [0:15];
-  reg [23:0] entry_degree [0:15];
+  reg [24:0] entry_degree [0:15];
 
   reg [4:0] tail;
   reg [4:0] issue_ptr;
   reg [4:0] column_ptr;
+  reg       issue_second;
 
   wire [4:0] ring_count;
   wire       push;
   wire       ptr_issue;
   wire       ptr_ar_free;
   wire [36:0] ptr_sum;
+  wire       ptr_split;
 
   assign ring_count = tail - column_ptr;
   assign node_ready = (ring_count != 5'd16);
@@ -83,33 +91,41 @@ module gsu_csr_walker (
   assign ptr_ar_free = !ptr_ar_valid || ptr_ar_ready;
   assign ptr_issue = (issue_ptr != tail) && ptr_ar_free;
   assign ptr_sum = cfg_rowptr_base[39:3] + {5'd0, entry_key[issue_ptr[3:0]]};
+  // a pair across a 4 KB page is read as two single beats, since no burst may cross the page
+  assign ptr_split = (ptr_sum[8:0] == 9'h1ff);
 
   // pointer capture, stage 1
   wire [3:0]  beat_entry;
   wire        beat_known;
   wire        beat_two;
+  wire        beat_first;
+  wire        beat_done;
   wire [2:0]  beat_word;
   wire [2:0]  beat_word_next;
-  reg  [39:0] beat_p0;
-  reg  [39:0] beat_p1;
+  reg  [63:0] beat_p0;
+  reg  [63:0] beat_p1;
   integer     k;
 
+  // an entry takes beats only while one of its reads is accepted on AR and not yet answered
   assign beat_entry = ptr_beat_tag[3:0];
-  assign beat_known = ptr_beat_valid && (ptr_beat_tag[7:4] == 4'd0) && entry_await[beat_entry];
+  assign beat_known = ptr_beat_valid && (ptr_beat_tag[7:4] == 4'd0) && (entry_reads[beat_entry] != 2'd0);
   assign beat_word = entry_word[beat_entry];
   assign beat_word_next = beat_word + 3'd1;
   assign beat_two = (beat_word == 3'd7);
+  assign beat_first = beat_two && !entry_half[beat_entry];
+  // every beat ends its read but the first of a burst
+  assign beat_done = beat_known && !(beat_first && !entry_split[beat_entry]);
   assign ptr_unexpected = ptr_beat_valid && !beat_known;
 
   always @(*) begin
-    beat_p0 = 40'd0;
-    beat_p1 = 40'd0;
+    beat_p0 = 64'd0;
+    beat_p1 = 64'd0;
     for (k = 0; k < 8; k = k + 1) begin
       if (beat_word == k[2:0]) begin
-        beat_p0 = beat_data[64*k +: 40];
+        beat_p0 = beat_data[64*k +: 64];
       end
       if (beat_word_next == k[2:0]) begin
-        beat_p1 = beat_data[64*k +: 40];
+        beat_p1 = beat_data[64*k +: 64];
       end
     end
   end
@@ -119,8 +135,8 @@ module gsu_csr_walker (
   reg        cap_first;
   reg        cap_two;
   reg        cap_error;
-  reg [39:0] cap_p0;
-  reg [39:0] cap_p1;
+  reg [63:0] cap_p0;
+  reg [63:0] cap_p1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -129,13 +145,13 @@ module gsu_csr_walker (
       cap_first <= 1'b0;
       cap_two <= 1'b0;
       cap_error <= 1'b0;
-      cap_p0 <= 40'd0;
-      cap_p1 <= 40'd0;
+      cap_p0 <= 64'd0;
+      cap_p1 <= 64'd0;
     end else begin
       cap_valid <= beat_known;
       if (beat_known) begin
         cap_entry <= beat_entry;
-        cap_first <= beat_two && !ptr_beat_last;
+        cap_first <= beat_first;
         cap_two <= beat_two;
         cap_error <= ptr_beat_error;
         cap_p0 <= beat_p0;
@@ -145,27 +161,28 @@ module gsu_csr_walker (
   end
 
   // pointer capture, stage 2: degree and column address
-  wire [39:0] start_ptr;
+  wire [63:0] start_ptr;
   wire        start_error;
-  wire [40:0] degree_diff;
-  wire [23:0] degree_value;
+  wire [64:0] degree_diff;
+  wire [24:0] degree_value;
   wire [39:0] column_addr;
   wire        cap_final;
 
+  // the first pointer of a pair waits in the entry's address and degree fields
   assign cap_final = cap_valid && !cap_first;
-  assign start_ptr = cap_two ? entry_addr[cap_entry] : cap_p0;
+  assign start_ptr = cap_two ? {entry_degree[cap_entry][23:0], entry_addr[cap_entry]} : cap_p0;
   assign start_error = cap_error || (cap_two && entry_error[cap_entry]);
   assign degree_diff = {1'b0, cap_p1} - {1'b0, start_ptr};
-  // a falling pointer pair is taken as an empty list
-  assign degree_value = (start_error || degree_diff[40]) ? 24'd0 :
-                        ((|degree_diff[39:24]) ? 24'hffffff : degree_diff[23:0]);
+  // a falling pointer pair is taken as an empty list, and scans stop at 2^24 neighbors
+  assign degree_value = (start_error || degree_diff[64]) ? 25'd0 :
+                        ((|degree_diff[63:24]) ? 25'h1000000 : {1'b0, degree_diff[23:0]});
   assign column_addr = cfg_colidx_base + {start_ptr[37:0], 2'b00};
 
   // hand-off queue, nodes with column rows reserved or being reserved
   reg [31:0]            queue_key [0:QUEUE_DEPTH-1];
   reg [8:0]             queue_lid [0:QUEUE_DEPTH-1];
   reg [QUEUE_DEPTH-1:0] queue_hop;
-  reg [23:0]            queue_degree [0:QUEUE_DEPTH-1];
+  reg [24:0]            queue_degree [0:QUEUE_DEPTH-1];
   reg [3:0]             queue_offset [0:QUEUE_DEPTH-1];
   reg [5:0]             queue_row [0:QUEUE_DEPTH-1];
   reg [QUEUE_BITS:0]    queue_tail;
@@ -197,8 +214,8 @@ module gsu_csr_walker (
 
   assign column_slot = column_ptr[3:0];
   assign column_start = !col_active && (column_ptr != tail) && entry_done[column_slot] && queue_room;
-  assign column_words = {21'd0, entry_addr[column_slot][5:2]} + {1'b0, entry_degree[column_slot]} + 25'd15;
-  assign column_beats = (entry_degree[column_slot] == 24'd0) ? 21'd0 : column_words[24:4];
+  assign column_words = {21'd0, entry_addr[column_slot][5:2]} + entry_degree[column_slot] + 25'd15;
+  assign column_beats = (entry_degree[column_slot] == 25'd0) ? 21'd0 : column_words[24:4];
   assign col_ar_free = !col_ar_valid || col_ar_ready;
   assign col_issue = col_active && (row_state[col_tail[4:0]] == ROW_FREE) && col_ar_free;
 
@@ -206,7 +223,7 @@ module gsu_csr_walker (
   wire queue_push;
   wire retire;
 
-  assign queue_push = column_start && (entry_degree[column_slot] != 24'd0);
+  assign queue_push = column_start && (entry_degree[column_slot] != 25'd0);
   assign task_valid = (queue_count != {(QUEUE_BITS+1){1'b0}});
   assign retire = task_valid && task_ready;
   assign task_key = queue_key[queue_slot];
@@ -222,16 +239,19 @@ module gsu_csr_walker (
       tail <= 5'd0;
       issue_ptr <= 5'd0;
       column_ptr <= 5'd0;
+      issue_second <= 1'b0;
       entry_hop <= 16'd0;
+      entry_split <= 16'd0;
+      entry_half <= 16'd0;
       entry_error <= 16'd0;
-      entry_await <= 16'd0;
       entry_done <= 16'd0;
       for (k = 0; k < 16; k = k + 1) begin
         entry_key[k] <= 32'd0;
         entry_lid[k] <= 9'd0;
         entry_word[k] <= 3'd0;
+        entry_reads[k] <= 2'd0;
         entry_addr[k] <= 40'd0;
-        entry_degree[k] <= 24'd0;
+        entry_degree[k] <= 25'd0;
       end
     end else begin
       if (push) begin
@@ -243,21 +263,39 @@ module gsu_csr_walker (
         tail <= tail + 5'd1;
       end
 
-      if (ptr_issue) begin
+      if (ptr_issue && !issue_second) begin
         entry_word[issue_ptr[3:0]] <= ptr_sum[2:0];
-        entry_await[issue_ptr[3:0]] <= 1'b1;
-        issue_ptr <= issue_ptr + 5'd1;
+        entry_split[issue_ptr[3:0]] <= ptr_split;
+        entry_half[issue_ptr[3:0]] <= 1'b0;
+      end
+      if (ptr_issue) begin
+        issue_second <= ptr_split && !issue_second;
+        if (!ptr_split || issue_second) begin
+          issue_ptr <= issue_ptr + 5'd1;
+        end
+      end
+
+      // reads of each entry accepted on AR and not yet answered
+      for (k = 0; k < 16; k = k + 1) begin
+        if ((ptr_accept_valid && (accept_tag[3:0] == k[3:0])) && !(beat_done && (beat_entry == k[3:0]))) begin
+          entry_reads[k] <= entry_reads[k] + 2'd1;
+        end else if (!(ptr_accept_valid && (accept_tag[3:0] == k[3:0])) && beat_done && (beat_entry == k[3:0])) begin
+          entry_reads[k] <= entry_reads[k] - 2'd1;
+        end
+      end
+      if (beat_known && beat_first) begin
+        entry_half[beat_entry] <= 1'b1;
       end
 
       if (cap_valid && cap_first) begin
-        entry_addr[cap_entry] <= cap_p0;
+        entry_addr[cap_entry] <= cap_p0[39:0];
+        entry_degree[cap_entry] <= {1'b0, cap_p0[63:40]};
         entry_error[cap_entry] <= cap_error;
       end
       if (cap_final) begin
         entry_addr[cap_entry] <= column_addr;
         entry_degree[cap_entry] <= degree_value;
         entry_done[cap_entry] <= 1'b1;
-        entry_await[cap_entry] <= 1'b0;
       end
 
       if (column_start) begin
@@ -275,7 +313,7 @@ module gsu_csr_walker (
       for (k = 0; k < QUEUE_DEPTH; k = k + 1) begin
         queue_key[k] <= 32'd0;
         queue_lid[k] <= 9'd0;
-        queue_degree[k] <= 24'd0;
+        queue_degree[k] <= 25'd0;
         queue_offset[k] <= 4'd0;
         queue_row[k] <= 6'd0;
       end
@@ -305,10 +343,13 @@ module gsu_csr_walker (
       ptr_ar_len <= 1'b0;
     end else if (ptr_ar_free) begin
       ptr_ar_valid <= ptr_issue;
-      if (ptr_issue) begin
+      if (ptr_issue && issue_second) begin
+        ptr_ar_addr <= {ptr_ar_addr[39:6] + 34'd1, 6'd0};
+        ptr_ar_len <= 1'b0;
+      end else if (ptr_issue) begin
         ptr_ar_addr <= {ptr_sum[36:3], 6'd0};
         ptr_ar_tag <= {4'd0, issue_ptr[3:0]};
-        ptr_ar_len <= (ptr_sum[2:0] == 3'd7);
+        ptr_ar_len <= (ptr_sum[2:0] == 3'd7) && !ptr_split;
       end
     end
   end
@@ -354,7 +395,10 @@ module gsu_csr_walker (
         row_lap[col_tail[4:0]] <= col_tail[5];
         col_tail <= col_tail + 6'd1;
       end
-      if (col_beat_valid && (row_state[col_beat_row] == ROW_RESERVED)) begin
+      if (col_accept_valid && (row_state[accept_tag[4:0]] == ROW_RESERVED)) begin
+        row_state[accept_tag[4:0]] <= ROW_ISSUED;
+      end
+      if (col_beat_valid && (row_state[col_beat_row] == ROW_ISSUED)) begin
         row_state[col_beat_row] <= ROW_LANDED;
         row_error[col_beat_row] <= col_beat_error;
       end
@@ -367,7 +411,7 @@ module gsu_csr_walker (
   genvar g;
   generate
     for (g = 0; g < 32; g = g + 1) begin : g_row
-      assign col_awaiting[g] = (row_state[g] == ROW_RESERVED);
+      assign col_awaiting[g] = (row_state[g] == ROW_ISSUED);
       assign col_landed[g] = (row_state[g] == ROW_LANDED);
     end
   endgenerate
