@@ -168,8 +168,9 @@ the node at level 1 or 2, the node is queued for expansion at hop 0. A seed that
 
 Expanding node ``v`` at hop ``h`` reads its row pointers ``ptr[v]`` and ``ptr[v+1]`` (64 bits each, at
 ROWPTR_BASE + 8v) and the degree ``d = ptr[v+1] - ptr[v]`` column indices (32 bits each, from
-COLIDX_BASE + 4 ptr[v]). The unit samples up to ``F`` of them by Algorithm R, with ``F`` = FANOUT0 at
-hop 0 and FANOUT1 at hop 1, and inserts each sampled neighbor at level ``h + 1``. Each completed insert
+COLIDX_BASE + 4 ptr[v]), or none when ``ptr[v+1]`` is below ``ptr[v]``. The unit samples up to ``F``
+of them by Algorithm R, with ``F`` = FANOUT0 at hop 0 and FANOUT1 at hop 1, and inserts each sampled
+neighbor at level ``h + 1``. Each completed insert
 of a neighbor gives one edge record (frontier local ID, neighbor local ID, hop flag ``h``).
 
 With CTRL.TWO_HOP set, a second phase starts once every insert of the first phase has completed. Every

@@ -185,6 +185,14 @@ node in a context never waits on rows held by a node behind it, and a node of an
 context frees rows. The other 224 rows hold feature rows. A feature read is issued only with a row
 reserved, so ``rready`` never falls, and feature rows leave in any order, one a cycle.
 
+A row or walker entry takes R beats only once its read has passed the AR handshake. The port returns
+a slice's credit at the handshake, and the slice keeps the IDs of its last four reads in the order
+sent, so each credit marks the oldest as outstanding. The credit and the beat of one read each pass one
+port register and one slice input register, so a read answered in the cycle after its handshake still
+finds its row marked. A beat for a row or entry that is reserved but not yet outstanding is dropped and
+flagged as an unexpected beat. The two halves of a row pointer pair that straddles a 4 KB boundary are
+two single-beat reads with one ID on one port, so they return in order.
+
 Batch and phase control
 -----------------------
 
