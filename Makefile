@@ -14,7 +14,10 @@ include flow/clock.mk
 include flow/ir_map.mk
 -include model/model.mk
 
-BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_pulse reset_fabric backpressure errors review
+BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_pulse reset_fabric backpressure errors review \
+	page_cross fabric_pulse status_reset wide_degree stray_beat repairs
+# runs of the bench with the crossing probe, which the sign-off bench cannot hold
+BENCH_PROBE_RUNS := config_cdc
 UNIT_BENCHES := gsu_remap gsu_xbar gsu_slice gsu_roundtrip
 
 .PHONY: help lint bench unit ci signoff signoff-slice signoff-top early clean
@@ -27,7 +30,8 @@ lint:
 
 # every run of the top-level bench in the simulator, one log a run
 bench:
-	$(call run_bench,tb/gsu_tb.f,gsu_tb,build/bench,$(BENCH_RUNS))
+	$(call run_bench,tb/gsu_tb.f,gsu_tb,build/bench,$(BENCH_RUNS)); status=$$?; \
+	$(call run_bench,tb/gsu_tb_cdc.f,gsu_tb_cdc,build/bench,$(BENCH_PROBE_RUNS)) && [ $$status -eq 0 ]
 
 unit:
 	$(foreach bench,$(UNIT_BENCHES),$(call run_unit,tb/unit/$(bench).f,$(bench)_tb,build/unit/$(bench)) &&) true

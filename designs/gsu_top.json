@@ -74,7 +74,8 @@
       "+test=reset_fabric",
       "+test=backpressure",
       "+test=errors",
-      "+test=review"
+      "+test=review",
+      "+test=repairs"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,7 +16,6 @@ module gsu_tb;
   localparam bit [11:0] A_ID = 12'h03C;
 
   // written with junk in the low bits that the unit must ignore
-  localparam bit [31:0] ROWPTR_LO_WORD = ROWPTR_BASE[31:0] | 32'h5;
   localparam bit [31:0] COLIDX_LO_WORD = COLIDX_BASE[31:0] | 32'h3;
   localparam bit [31:0] FEAT_LO_WORD = FEAT_BASE[31:0] | 32'h2A;
 
@@ -196,9 +195,21 @@ module gsu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // the high phase of one hclk cycle can be stretched to move hclk against clk
+  real hclk_phase_ns;
+  real hclk_stretch_ns;
   initial begin
-    #0.37;
-    forever #1.25 hclk = ~hclk;
+    hclk_phase_ns = 0.37;
+    hclk_stretch_ns = 0.0;
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns));
+    #(hclk_phase_ns);
+    forever begin
+      #1.25 hclk = ~hclk;
+      if (hclk && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
+    end
   end
   /* verilator lint_on ZERODLY */
 
@@ -668,9 +679,13 @@ module gsu_tb;
   endtask
 
   // registers
+  function automatic bit [31:0] rowptr_lo_word();
+    return rowptr_base[31:0] | 32'h5;
+  endfunction
+
   task automatic program_bases();
-    ahb_write(A_ROWPTR_LO, ROWPTR_LO_WORD);
-    ahb_write(A_ROWPTR_HI, {24'b0, ROWPTR_BASE[39:32]});
+    ahb_write(A_ROWPTR_LO, rowptr_lo_word());
+    ahb_write(A_ROWPTR_HI, {24'b0, rowptr_base[39:32]});
     ahb_write(A_COLIDX_LO, COLIDX_LO_WORD);
     ahb_write(A_COLIDX_HI, {24'b0, COLIDX_BASE[39:32]});
     ahb_write(A_FEAT_LO, FEAT_LO_WORD);
@@ -678,8 +693,8 @@ module gsu_tb;
   endtask
 
   task automatic check_bases(input string what);
-    ahb_expect(A_ROWPTR_LO, ROWPTR_LO_WORD, 32'hFFFF_FFFF, what);
-    ahb_expect(A_ROWPTR_HI, {24'b0, ROWPTR_BASE[39:32]}, 32'h0000_00FF, what);
+    ahb_expect(A_ROWPTR_LO, rowptr_lo_word(), 32'hFFFF_FFFF, what);
+    ahb_expect(A_ROWPTR_HI, {24'b0, rowptr_base[39:32]}, 32'h0000_00FF, what);
     ahb_expect(A_COLIDX_LO, COLIDX_LO_WORD, 32'hFFFF_FFFF, what);
     ahb_expect(A_COLIDX_HI, {24'b0, COLIDX_BASE[39:32]}, 32'h0000_00FF, what);
     ahb_expect(A_FEAT_LO, FEAT_LO_WORD, 32'hFFFF_FFFF, what);
@@ -915,20 +930,33 @@ module gsu_tb;
     run_batch("two hops, degree up to 300", pick_seeds(graph, 10, 0), 10);
   endtask
 
+  // each graph is drawn from the run's seed, and every graph must reach the rate
   task automatic t_sustained();
     gsu_batch b;
     real rate;
+    real lowest;
     int recs;
-    graph = random_graph(2000, 8, 24, 32'h5057_A1ED);
-    mem_graph = graph;
-    set_config(make_cfg(0, 1, 16, 16, rng.word()));
-    b = new_batch("sustained");
-    queue_seeds(pick_seeds(graph, 300, 1), 0, 1);
-    wait_batch(b, 200000);
-    close_batch(b);
-    recs = b.figure_window(rate);
-    $display("sustained: %0d records from cycle %0d to %0d (first to last hop-1 edge record)", recs, b.first_hop1, b.last_hop1);
-    $display("FIGURE sustained_inserts_per_cycle %0.2f", rate);
+    int graphs;
+    graphs = 4;
+    void'($value$plusargs("graphs=%d", graphs));
+    lowest = 0.0;
+    for (int k = 0; k < graphs; k++) begin
+      graph = random_graph(2000, 8, 24, rng.word());
+      mem_graph = graph;
+      set_config(make_cfg(0, 1, 16, 16, rng.word()));
+      b = new_batch($sformatf("sustained, graph %0d", k + 1));
+      queue_seeds(pick_seeds(graph, 300, 1), 0, 1);
+      wait_batch(b, 200000);
+      close_batch(b);
+      recs = b.figure_window(rate);
+      $display("sustained: %0d records from cycle %0d to %0d (first to last hop-1 edge record)", recs, b.first_hop1, b.last_hop1);
+      $display("sustained: graph %0d, %0.3f inserts per cycle", k + 1, rate);
+      if (rate < 5.0)
+        fail($sformatf("sustained: graph %0d reaches %0.3f inserts per cycle, below 5.0", k + 1, rate));
+      if (k == 0 || rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE sustained_inserts_per_cycle %0.2f", lowest);
   endtask
 
   // every node is a seed and every neighbor is a seed too, so each slice stores exactly per_slice nodes
@@ -1594,6 +1622,320 @@ module gsu_tb;
     run_batch("fanout clamp", pick_seeds(graph, 6, 0), 0);
   endtask
 
+  // row pointer pairs at the end of a 4 KB page
+  task automatic t_page_cross();
+    gsu_graph g;
+    u32_q s;
+    g = new;
+    g.random_nodes(rng, 300, rng.word());
+    g.random_edges(rng, 0, 299, 0, 20, 0, 299);
+    for (int k = 0; k < 8; k++) begin
+      int v;
+      v = g.add_node(32'd511 + 32'(512 * k));
+      g.random_edges(rng, v, v, 12, 30, 0, 299);
+      s.push_back(32'd511 + 32'(512 * k));
+    end
+    g.build();
+    graph = g;
+    mem_graph = g;
+    rowptr_base = 40'h10_0000_0000;
+    program_bases();
+    check_bases("row pointers at 0x10_0000_0000");
+    set_config(make_cfg(0, 0, 16, 16, rng.word()));
+    run_batch("row pointer pair across a page", s[0:0], 0);
+    set_config(make_cfg(1, 1, 16, 16, rng.word()));
+    run_batch("row pointer pairs at page ends, two hops", s[1:7], 0);
+  endtask
+
+  // hresetn falls fall_ns after one rising hclk edge and rises rise_ns after the next, so that exactly
+  // one rising edge sees it low
+  task automatic fabric_pulse(input real fall_ns, input real rise_ns);
+    @(posedge hclk);
+    #(fall_ns);
+    hresetn = 0;
+    @(posedge hclk);
+    #(rise_ns);
+    hresetn = 1;
+  endtask
+
+  // hresetn over one rising hclk edge while the unit is enabled and idle
+  task automatic t_fabric_pulse();
+    int late;
+    graph = random_graph(200, 0, 12, rng.word());
+    mem_graph = graph;
+    rowptr_base = 40'h00_0010_0000;
+    late = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      gsu_batch b;
+      gsu_cfg c;
+      int reads;
+      int n;
+      program_bases();
+      c = make_cfg(0, 0, 16, 16, rng.word());
+      set_config(c);
+      n = 0;
+      while (s_seed_tready !== 1'b1) begin
+        @(posedge clk);
+        if (++n > 2000)
+          die($sformatf("fabric pulse %0d: s_seed_tready low while the unit is enabled and idle", trial));
+      end
+      hclk_wait(trial);
+      fabric_pulse(0.1 * real'(1 + rng.below(23)), 0.05 * real'(1 + rng.below(20)));
+      n = 0;
+      while (s_seed_tready !== 1'b0) begin
+        @(posedge clk);
+        if (++n > 400)
+          die($sformatf("fabric pulse %0d: s_seed_tready still high %0d cycles after hresetn", trial, n));
+      end
+
+      // one seed, offered once the unit has stopped taking them
+      reads = read_count;
+      b = new_batch($sformatf("after fabric pulse %0d", trial));
+      seed_forbid = 1;
+      queue_seed(graph.ids[rng.below(graph.n)], 0, 1);
+      clk_wait(300);
+      seed_forbid = 0;
+      if (seed_q.size() == 0 || read_count != reads) begin
+        fail($sformatf("fabric pulse %0d: seed taken %0d, %0d reads issued after one hclk edge of hresetn (CTRL reads 0)",
+                       trial, seed_q.size() == 0, read_count - reads));
+        late++;
+      end
+      if (seed_q.size() != 0) begin
+        program_bases();
+        set_config(c);
+      end
+      wait_batch(b, 20000);
+      close_batch(b);
+    end
+    $display("fabric pulse: a batch started without ENABLE after %0d of 24 pulses", late);
+  endtask
+
+  // one table overflow, then STATUS and the LAST registers read in the first hclk cycle after hresetn
+  task automatic t_status_reset();
+    gsu_graph g;
+    gsu_batch b;
+    bit taken[u32];
+    bit [10:0] target;
+    bit [11:0] regs[3];
+    bit [31:0] exp_value[3];
+    bit [31:0] d;
+    g = new;
+    target = home_hash(rng.word());
+    while (g.gen_id.size() < 41) begin
+      u32 id;
+      id = rng.word();
+      if (home_hash(id) == target && !taken.exists(id)) begin
+        taken[id] = 1;
+        void'(g.add_node(id));
+      end
+    end
+    g.build();
+    graph = g;
+    mem_graph = g;
+    rowptr_base = ROWPTR_BASE;
+    program_bases();
+    set_config(make_cfg(0, 0, 16, 16, rng.word()));
+    b = new_batch("one table overflow");
+    queue_seeds(g.gen_id, 0, 1);
+    wait_batch(b, 20000);
+    close_batch(b);
+    if (b.dropped_inserts != 1)
+      fail($sformatf("status reset: %0d inserts dropped, expected one", b.dropped_inserts));
+    regs[0] = A_STATUS;
+    regs[1] = A_LAST_ERRORS;
+    regs[2] = A_LAST_OVERFLOW;
+    exp_value[0] = {16'(batches_done_exp), 16'h0001};
+    exp_value[1] = 32'h0000_0001;
+    exp_value[2] = 32'(b.dropped_inserts);
+    for (int r = 0; r < 3; r++) begin
+      @(negedge hclk);
+      hresetn = 0;
+      hclk_wait(2);
+      hresetn = 1;
+      ahb_hsel = 1;
+      ahb_haddr = regs[r];
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 0;
+      ahb_hsize = 3'd2;
+      @(negedge hclk);
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      d = ahb_hrdata;
+      if (d != exp_value[r])
+        fail($sformatf("register %03h reads %08h in the first hclk cycle after hresetn, the core holds %08h", regs[r], d, exp_value[r]));
+      for (int k = 0; k < 6; k++) begin
+        ahb_read(A_STATUS, d);
+        if (d != exp_value[0])
+          fail($sformatf("STATUS reads %08h in read %0d after hresetn, the core holds %08h", d, k + 2, exp_value[0]));
+      end
+    end
+    ahb_expect(A_LAST_ERRORS, exp_value[1], 32'hFFFF_FFFF, "LAST_ERRORS after hresetn");
+    ahb_expect(A_LAST_OVERFLOW, exp_value[2], 32'hFFFF_FFFF, "LAST_OVERFLOW after hresetn");
+    program_bases();
+  endtask
+
+  // row pointers across a multiple of 2^40
+  task automatic t_wide_degree();
+    gsu_graph g;
+    gsu_batch b;
+    u32 v;
+    int x;
+    int reads;
+    longint t0;
+    g = new;
+    g.random_nodes(rng, 100, rng.word());
+    g.random_edges(rng, 0, 99, 0, 8, 0, 99);
+    v = rng.word();
+    x = g.add_node(v);
+    g.random_edges(rng, x, x, 15, 15, 0, 99);
+    g.build();
+    g.ptr_offset = 64'h100_0000_0000 - 64'd5 - g.start[g.index_of[v]];
+    graph = g;
+    mem_graph = g;
+    rowptr_base = ROWPTR_BASE;
+    program_bases();
+    set_config(make_cfg(1, 0, 8, 8, rng.word()));
+    $display("wide degree: ptr[v] %016h, ptr[v+1] %016h", g.ptr_at({1'b0, v}), g.ptr_at({1'b0, v} + 33'd1));
+    reads = col_read_count;
+    run_batch("degree 15 across 2^40", '{v}, 0);
+    if (col_read_count == reads)
+      fail("degree 15 across 2^40: no column read");
+
+    // degree 2^40 + 5 is scanned to 2^24 neighbors, so the scan must go past the first five
+    // entries, and a core reset ends the batch
+    g = new;
+    x = g.add_node(32'd1);
+    g.random_nodes(rng, 100, rng.word());
+    g.random_edges(rng, 1, 100, 0, 8, 1, 100);
+    g.random_edges(rng, x, x, 5, 5, 1, 100);
+    g.build();
+    g.ptr_offset = 64'd5;
+    g.wide_on = 1;
+    g.wide_from = 33'd1;
+    g.col_extra = 64'h100_0000;
+    graph = g;
+    mem_graph = g;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    $display("wide degree: ptr[v] %016h, ptr[v+1] %016h", g.ptr_at(33'd1), g.ptr_at(33'd2));
+    b = new_batch("degree 2^40 + 5, cut by a core reset");
+    reads = col_read_count;
+    queue_seed(32'd1, 0, 1);
+    while (b.first_cycle < 0)
+      @(posedge clk);
+    t0 = cycle;
+    while (cycle - t0 < 6000 && col_read_count - reads < 24)
+      @(posedge clk);
+    $display("wide degree: %0d column reads in %0d cycles from the seed", col_read_count - reads, cycle - t0);
+    if (col_read_count - reads < 24)
+      fail($sformatf("degree 2^40 + 5: %0d column reads in %0d cycles, the scan stopped near the five entries below 2^40",
+                     col_read_count - reads, cycle - t0));
+    rst_assert_req = 1;
+    clk_wait(12);
+    seed_q.delete();
+    seed_last_q.delete();
+    seed_delay_q.delete();
+    batches.delete();
+    batches_done_exp = 0;
+    sb = null;
+    eb = null;
+    fb = null;
+    rst_release_req = 1;
+    clk_wait(2);
+    wait_ready("after the wide degree");
+  endtask
+
+  // a beat for a read that is still held on AR names no outstanding read
+  task automatic t_stray_beat();
+    string kind[4];
+    kind[1] = "row pointer";
+    kind[2] = "column";
+    kind[3] = "feature";
+    graph = random_graph(300, 4, 20, rng.word());
+    mem_graph = graph;
+    rowptr_base = ROWPTR_BASE;
+    program_bases();
+    for (int region = 3; region >= 1; region--) begin
+      gsu_batch b;
+      int held;
+      set_config(make_cfg(1, 0, 8, 8, rng.word()));
+      held = stray_count[0];
+      stray_region[0] = region;
+      b = new_batch($sformatf("stray beat before a %s read", kind[region]));
+      queue_seeds(pick_seeds(graph, 16, 1), 0, 1);
+      wait_batch(b, 100000);
+      if (stray_count[0] == held)
+        fail($sformatf("stray beat: no %s read on port 0 was held", kind[region]));
+      stray_region[0] = 0;
+      close_batch(b, 0, 1);
+    end
+  endtask
+
+  // copies of the configuration crossing against the loads of its holding registers, watched by
+  // the crossing probe, after core resets of one to four edges and hresetn over one edge
+  task automatic t_config_cdc();
+    real stretch[4];
+    int edges[4];
+    int early;
+    stretch = '{0.0, 0.2, 0.3, 0.25};
+    edges = '{2, 1, 3, 4};
+    if (!cdc_probe_on) begin
+      fail("config_cdc: the crossing probe is not in the build (file list tb/gsu_tb_cdc.f)");
+      return;
+    end
+    graph = random_graph(200, 0, 12, rng.word());
+    mem_graph = graph;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    cdc_bound_ns = 2.0 * period_ns;
+    cdc_watch = 1;
+    clk_wait(200);
+    $display("config_cdc: %0d copies before any short reset, shortest %0.3f ns after a load", cdc_copies, cdc_min_gap);
+    for (int phase = 0; phase < 4; phase++) begin
+      hclk_stretch_ns = stretch[phase];
+      clk_wait(20);
+      for (int kind = 0; kind < 5; kind++) begin
+        int tries;
+        int slipped;
+        tries = kind == 0 ? 24 : (kind == 4 ? 12 : 8);
+        slipped = 0;
+        for (int offset = 0; offset < tries; offset++) begin
+          early = cdc_early;
+          clk_wait(offset);
+          if (kind < 4) begin
+            rst_assert_req = 1;
+            clk_wait(edges[kind]);
+            rst_release_req = 1;
+            clk_wait(2);
+            batches_done_exp = 0;
+            clk_wait(150);
+          end else begin
+            fabric_pulse(0.1 * real'(1 + rng.below(23)), 0.05 * real'(1 + rng.below(20)));
+            hclk_wait(20);
+            program_bases();
+            set_config(cur_cfg);
+            clk_wait(60);
+          end
+          if (cdc_early != early)
+            slipped++;
+        end
+        $display("config_cdc: phase %0d, %s: early copies after %0d of %0d resets", phase,
+                 kind == 4 ? "hresetn over one hclk edge" : $sformatf("rst_n over %0d clk edges", edges[kind]), slipped, tries);
+      end
+    end
+    cdc_watch = 0;
+    $display("config_cdc: %0d copies watched, %0d within %0.2f ns of a load, shortest %0.3f ns", cdc_copies, cdc_early, cdc_bound_ns, cdc_min_gap);
+    wait_ready("config_cdc");
+    run_batch("after the reset sweep", pick_seeds(graph, 10, 0), 0);
+  endtask
+
+  // every repair run in one, for the sign-off bench
+  task automatic t_repairs();
+    t_page_cross();
+    t_fabric_pulse();
+    t_status_reset();
+    t_stray_beat();
+    t_wide_degree();
+  endtask
+
   // watchdog and run selection
   initial begin
     longint limit;
@@ -1627,6 +1969,13 @@ module gsu_tb;
       "backpressure": t_backpressure();
       "errors": t_errors();
       "review": t_review();
+      "page_cross": t_page_cross();
+      "fabric_pulse": t_fabric_pulse();
+      "status_reset": t_status_reset();
+      "wide_degree": t_wide_degree();
+      "stray_beat": t_stray_beat();
+      "repairs": t_repairs();
+      "config_cdc": t_config_cdc();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -42,6 +42,11 @@ module gsu_tb_mem (
   bit [11:0] ar_id_held;
   bit [7:0] ar_len_held;
 
+  // a read held on AR while a beat with its ID arrives first
+  int stray_state;
+  int stray_wait;
+  bit stray_out;
+
   initial begin
     cycle = 0;
     arready = 0;
@@ -53,6 +58,8 @@ module gsu_tb_mem (
     b_left = 0;
     r_taken = 0;
     ar_stall = 0;
+    stray_state = 0;
+    stray_out = 0;
   end
 
   function automatic void drive_beat();
@@ -76,6 +83,8 @@ module gsu_tb_mem (
       fail($sformatf("%s: address not 64-byte aligned", what));
     if (arlen > 1)
       fail($sformatf("%s: arlen above 1", what));
+    if (araddr[39:12] != 28'((araddr + 40'((int'(arlen) + 1) * 64 - 1)) >> 12))
+      fail($sformatf("%s: burst crosses a 4 KB boundary", what));
     data = mem_graph.read_block(araddr, region);
     case (region)
       0: fail($sformatf("%s: address outside the graph", what));
@@ -84,6 +93,7 @@ module gsu_tb_mem (
           fail($sformatf("%s: row pointer read with a bad ARID", what));
       end
       2: begin
+        col_read_count++;
         if (arid[9:8] != 2'b00 || arlen != 0)
           fail($sformatf("%s: column read with a bad ARID or length", what));
       end
@@ -162,6 +172,8 @@ module gsu_tb_mem (
       r_taken = 0;
       ar_stall = 0;
       inject_valid[port] = 0;
+      stray_state = 0;
+      stray_out = 0;
     end else begin
 
       // read data
@@ -179,6 +191,7 @@ module gsu_tb_mem (
           rlast = 1;
           rvalid = 1;
           b_left = 0;
+          stray_out = stray_state == 1;
           $display("[%0d] port %0d: unexpected beat with rid %03h", cycle, port, inject_id[port]);
         end else begin
           int i;
@@ -206,11 +219,35 @@ module gsu_tb_mem (
       r_taken = rvalid && rready;
       if (r_taken && b_left > 0)
         b_left--;
+      if (r_taken && stray_out) begin
+        stray_out = 0;
+        stray_state = 2;
+        stray_wait = 4;
+      end
 
       // read address
       if (ar_stall && (!arvalid || araddr != ar_addr_held || arid != ar_id_held || arlen != ar_len_held))
         fail($sformatf("port %0d: AR changed while stalled", port));
       arready = !rng.chance(arready_low_pct);
+      if (stray_state == 0 && stray_region[port] != 0 && arvalid === 1'b1) begin
+        int region;
+        void'(mem_graph.read_block(araddr, region));
+        if (region == stray_region[port]) begin
+          stray_state = 1;
+          inject_id[port] = arid;
+          inject_valid[port] = 1;
+          $display("[%0d] port %0d: read %010h id %03h held on AR for a beat of its ID", cycle, port, araddr, arid);
+        end
+      end
+      if (stray_state == 2 && stray_wait > 0)
+        stray_wait--;
+      else if (stray_state == 2) begin
+        stray_state = 0;
+        stray_region[port] = 0;
+        stray_count[port]++;
+      end
+      if (stray_state != 0)
+        arready = 0;
       if (arvalid && arready)
         accept_read();
       ar_stall = arvalid && !arready;

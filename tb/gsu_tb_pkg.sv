@@ -10,6 +10,9 @@ package gsu_tb_pkg;
   localparam bit [39:0] ROWPTR_SPAN = 40'h08_0000_0040;
   localparam bit [39:0] FEAT_SPAN = 40'h40_0000_0000;
 
+  // row pointer base of the memory model, changed by runs that place the table elsewhere
+  bit [39:0] rowptr_base = ROWPTR_BASE;
+
   // error reporting
   int errors;
   string first_error;
@@ -33,6 +36,17 @@ package gsu_tb_pkg;
   bit inject_valid[2];
   bit [11:0] inject_id[2];
   bit [63:0] mem_seed;
+  int col_read_count;
+  int stray_region[2];
+  int stray_count[2];
+
+  // crossing probe, in builds that have it
+  bit cdc_probe_on;
+  bit cdc_watch;
+  real cdc_bound_ns;
+  int cdc_copies;
+  int cdc_early;
+  real cdc_min_gap = 1.0e9;
 
   // hash and draw
   function automatic u32 rotr(u32 x, int n);
@@ -154,6 +168,12 @@ package gsu_tb_pkg;
     u32 col[];
     longint unsigned edges;
 
+    // added to every row pointer, and 2^40 more above wide_from when wide_on is set
+    longint unsigned ptr_offset;
+    bit wide_on;
+    bit [32:0] wide_from;
+    longint unsigned col_extra;
+
     u32 gen_id[$];
     int gen_owner[$];
     int gen_target[$];
@@ -256,6 +276,7 @@ package gsu_tb_pkg;
 
     // the row pointer of any 33-bit index counts the edges of all nodes below it
     function longint unsigned ptr_at(bit [32:0] x);
+      longint unsigned above;
       int lo;
       int hi;
       lo = 0;
@@ -268,30 +289,38 @@ package gsu_tb_pkg;
         else
           hi = mid;
       end
-      return start[lo];
+      above = (wide_on && x > wide_from) ? 64'h100_0000_0000 : 64'd0;
+      return start[lo] + ptr_offset + above;
+    endfunction
+
+    // d = ptr[v+1] - ptr[v] on the full 64 bits
+    function longint unsigned ptr_degree(u32 v);
+      return ptr_at({1'b0, v} + 33'd1) - ptr_at({1'b0, v});
     endfunction
 
     // region: 0 none, 1 row pointers, 2 column indices, 3 feature rows
     function bit [511:0] read_block(bit [39:0] addr, output int region);
       bit [511:0] data;
+      bit [39:0] col_first;
       bit [39:0] col_lo;
-      bit [39:0] col_hi;
+      bit [39:0] col_len;
       data = '0;
-      col_lo = {COLIDX_BASE[39:6], 6'b0};
-      col_hi = COLIDX_BASE + 40'(edges * 4) + 40'd64;
-      if (addr >= ROWPTR_BASE && addr < ROWPTR_BASE + ROWPTR_SPAN) begin
+      col_first = COLIDX_BASE + 40'(ptr_offset * 4);
+      col_lo = {col_first[39:6], 6'b0};
+      col_len = 40'((edges + col_extra) * 4) + 40'd64 + 40'(col_first[5:0]);
+      if (addr >= rowptr_base && addr < rowptr_base + ROWPTR_SPAN) begin
         bit [39:0] off;
         region = 1;
-        off = addr - ROWPTR_BASE;
+        off = addr - rowptr_base;
         for (int w = 0; w < 8; w++)
           data[64*w +: 64] = ptr_at(33'(off >> 3) + 33'(w));
-      end else if (addr >= col_lo && addr < col_hi) begin
+      end else if (40'(addr - col_lo) < col_len) begin
         region = 2;
         for (int w = 0; w < 16; w++) begin
           bit [39:0] a;
           longint k;
-          a = addr + 40'(4 * w);
-          k = (a < COLIDX_BASE) ? -1 : longint'(64'(a - COLIDX_BASE) >> 2);
+          a = addr + 40'(4 * w) - col_first;
+          k = a[39] ? -1 : longint'(a >> 2);
           if (k >= 0 && k < longint'(edges))
             data[32*w +: 32] = col[k];
           else
@@ -315,11 +344,11 @@ package gsu_tb_pkg;
       u32 res[16];
       u32_q out;
       int d;
+      longint unsigned span;
       if (!has(v))
         return out;
-      d = degree(v);
-      if (d > (1 << 24))
-        d = 1 << 24;
+      span = ptr_degree(v);
+      d = span > 64'h100_0000 ? (1 << 24) : int'(span);
       for (int i = 0; i < d; i++) begin
         u32 u;
         u = neighbor(v, i);
@@ -345,13 +374,13 @@ package gsu_tb_pkg;
       int d;
       if (err_block.size() == 0 || !has(v))
         return 0;
-      a = ROWPTR_BASE + {5'b0, v, 3'b0};
+      a = rowptr_base + {5'b0, v, 3'b0};
       if (err_block.exists({a[39:6], 6'b0}))
         return 1;
       a = a + 40'd8;
       if (err_block.exists({a[39:6], 6'b0}))
         return 1;
-      p = start[index_of[v]];
+      p = ptr_at({1'b0, v});
       d = degree(v);
       if (d == 0)
         return 0;

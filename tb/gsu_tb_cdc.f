@@ -1,0 +1,2 @@
+-f tb/gsu_tb.f
+tb/gsu_tb_cdc.sv
