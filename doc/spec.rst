@@ -98,13 +98,19 @@ Pipeline of one insert:
    * - stage
      - work
    * - P0
-     - select the source (re-probe, then crossbar request, then seed, then phase-2 walk), address the pair,
-       compare the key with the in-flight stages and the write buffers
+     - select the source (re-probe, then crossbar request, then seed), address the pair, compare the key
+       with the in-flight stages and the write buffers
    * - P1
      - SRAM read of both ways, two 32-bit compares, hit flag registered
    * - P2
      - hit, allocate, re-probe or drop decided, bypass applied, response, seed record, node and feature
        requests issued
+
+The phase-2 table walk reads one set of one pair in a cycle in which P0 leaves that pair unused and its
+write buffer is empty, and its two stages move beside P1 and P2. It therefore takes no probe slot, and a
+slice that receives more inserts than the others still hands its nodes to the walker as fast as they are
+expanded. If the node queue holds fewer than two nodes, requests to the walk's pair wait until the walk has
+read it.
 
 P1 is the path that the architecture fixes in one cycle. It holds about 240 ps of SRAM clock-to-output
 (218 ps in the typical-only view plus its 10% derate), a 32-bit equality of about five gate levels and a

@@ -52,7 +52,6 @@ module gsu_remap (
   // stage p1
   reg        s1_valid;
   reg        s1_seed;
-  reg        s1_walk;
   reg [31:0] s1_key;
   reg        s1_pair;
   reg [6:0]  s1_set;
@@ -62,7 +61,6 @@ module gsu_remap (
   // stage p2
   reg        s2_valid;
   reg        s2_seed;
-  reg        s2_walk;
   reg [31:0] s2_key;
   reg        s2_pair;
   reg [6:0]  s2_set;
@@ -71,7 +69,6 @@ module gsu_remap (
   reg [1:0]  s2_ram_valid;
   reg [1:0]  s2_ram_match;
   reg [3:0]  s2_ram_level;
-  reg [63:0] s2_ram_key;
   reg [1:0]  s2_wb_hit;
   reg [1:0]  s2_wb_match;
   reg [3:0]  s2_wb_level;
@@ -95,6 +92,16 @@ module gsu_remap (
   reg        walk_issued;
   reg [7:0]  walk_ptr;
   reg        walk_done_q;
+
+  // walk read stages
+  reg        walk_s1_valid;
+  reg        walk_s1_pair;
+  reg [6:0]  walk_s1_set;
+  reg        walk_s2_valid;
+  reg        walk_s2_pair;
+  reg [6:0]  walk_s2_set;
+  reg [1:0]  walk_s2_take;
+  reg [63:0] walk_s2_key;
 
   reg        clearing;
   reg        clear_pending;
@@ -141,15 +148,18 @@ module gsu_remap (
   wire        node_room_one;
   wire        node_room_two;
   wire        walk_pair_empty;
+  wire        node_low;
+  wire        walk_ready;
+  reg         walk_first;
+  wire        walk_blocks_req;
+  wire        walk_go;
   wire        pick_req;
   wire        pick_seed;
-  wire        pick_walk;
   wire        pick_any;
   wire        issue;
   wire [10:0] seed_hash;
 
   reg         sel_seed;
-  reg         sel_walk;
   reg  [31:0] sel_key;
   reg         sel_pair;
   reg  [6:0]  sel_set;
@@ -158,8 +168,8 @@ module gsu_remap (
 
   assign clear_busy    = clearing | clear_pending;
   // a new insert needs a write-buffer place in its pair for every insert ahead of it there
-  assign inflight0     = {1'b0, s1_valid & ~s1_walk & ~s1_pair} + {1'b0, s2_valid & ~s2_walk & ~s2_pair};
-  assign inflight1     = {1'b0, s1_valid & ~s1_walk & s1_pair} + {1'b0, s2_valid & ~s2_walk & s2_pair};
+  assign inflight0     = {1'b0, s1_valid & ~s1_pair} + {1'b0, s2_valid & ~s2_pair};
+  assign inflight1     = {1'b0, s1_valid & s1_pair} + {1'b0, s2_valid & s2_pair};
   assign room_sum0     = {1'b0, wb_count0} + {2'b00, inflight0};
   assign room_sum1     = {1'b0, wb_count1} + {2'b00, inflight1};
   assign pair_room     = {room_sum1 < 4'd4, room_sum0 < 4'd4};
@@ -167,17 +177,28 @@ module gsu_remap (
   assign seed_room     = seed_hash[3] ? pair_room[1] : pair_room[0];
   assign node_room_one = node_held < 4'd8;
   assign node_room_two = node_held < 4'd7;
+  assign node_low      = node_held < 4'd2;
 
+  // the walk reads a pair that p0 leaves free, and with few nodes left it holds back requests to that
+  // pair; the hold is registered to keep it off the request path and costs at most one slot when stale
   assign walk_pair_empty = walk_ptr[0] ? (wb_count1 == 3'd0) : (wb_count0 == 3'd0);
+  assign walk_ready      = walk_active & ~walk_issued & node_room_two & walk_pair_empty & ~clear_busy;
+  assign walk_blocks_req = walk_first & (req_data[39] == walk_ptr[0]);
 
-  assign pick_req  = ~reprobe_valid & req_valid & req_room & ~clear_busy;
+  always @(posedge clk) begin
+    if (!rst_n)
+      walk_first <= 1'b0;
+    else
+      walk_first <= walk_ready & node_low & ~walk_go;
+  end
+
+  assign pick_req  = ~reprobe_valid & req_valid & req_room & ~walk_blocks_req & ~clear_busy;
   assign pick_seed = ~reprobe_valid & ~req_valid & seed_valid & seed_room & node_room_one & ~clear_busy;
-  assign pick_walk = ~reprobe_valid & ~pick_req & ~pick_seed & walk_active & ~walk_issued &
-                     node_room_two & walk_pair_empty & ~clear_busy;
-  assign pick_any  = reprobe_valid | pick_req | pick_seed | pick_walk;
+  assign pick_any  = reprobe_valid | pick_req | pick_seed;
   assign issue     = pick_any & ~stall;
+  assign walk_go   = walk_ready & ~(pick_any & (sel_seed | (sel_pair == walk_ptr[0]))) & ~stall;
 
-  assign req_ready  = ~reprobe_valid & req_room & ~clear_busy & ~stall;
+  assign req_ready  = ~reprobe_valid & req_room & ~walk_blocks_req & ~clear_busy & ~stall;
   assign seed_ready = ~reprobe_valid & ~req_valid & seed_room & node_room_one & ~clear_busy & ~stall;
 
   gsu_hash u_seed_hash (
@@ -188,7 +209,6 @@ module gsu_remap (
   always @* begin
     if (reprobe_valid) begin
       sel_seed  = reprobe_seed;
-      sel_walk  = 1'b0;
       sel_key   = reprobe_key;
       sel_pair  = reprobe_pair;
       sel_set   = reprobe_set;
@@ -196,7 +216,6 @@ module gsu_remap (
       sel_tag   = reprobe_tag;
     end else if (pick_req) begin
       sel_seed  = 1'b0;
-      sel_walk  = 1'b0;
       sel_key   = req_data[31:0];
       sel_pair  = req_data[39];
       sel_set   = req_data[38:32];
@@ -204,7 +223,6 @@ module gsu_remap (
       sel_tag   = req_data[55:40];
     end else if (pick_seed) begin
       sel_seed  = 1'b1;
-      sel_walk  = 1'b0;
       sel_key   = seed_id;
       sel_pair  = seed_hash[3];
       sel_set   = seed_hash[10:4];
@@ -212,10 +230,9 @@ module gsu_remap (
       sel_tag   = seed_pos;
     end else begin
       sel_seed  = 1'b0;
-      sel_walk  = 1'b1;
       sel_key   = 32'd0;
-      sel_pair  = walk_ptr[0];
-      sel_set   = walk_ptr[7:1];
+      sel_pair  = 1'b0;
+      sel_set   = 7'd0;
       sel_probe = 5'd0;
       sel_tag   = 16'd0;
     end
@@ -223,15 +240,18 @@ module gsu_remap (
 
   // sram ports
   wire [1:0] pick_pair;
+  wire [1:0] walk_read;
   wire [1:0] drain;
   wire [1:0] hold_pair;
 
   assign pick_pair[0] = pick_any & ~sel_pair;
   assign pick_pair[1] = pick_any & sel_pair;
+  assign walk_read[0] = walk_go & ~walk_ptr[0];
+  assign walk_read[1] = walk_go & walk_ptr[0];
 
   // p1 keeps its read data while stalled, so its pair must not drain
-  assign hold_pair[0] = stall & s1_valid & ~s1_pair;
-  assign hold_pair[1] = stall & s1_valid & s1_pair;
+  assign hold_pair[0] = stall & ((s1_valid & ~s1_pair) | (walk_s1_valid & ~walk_s1_pair));
+  assign hold_pair[1] = stall & ((s1_valid & s1_pair) | (walk_s1_valid & walk_s1_pair));
 
   assign drain[0] = (wb_count0 != 3'd0) & ~pick_pair[0] & ~hold_pair[0] & ~clearing;
   assign drain[1] = (wb_count1 != 3'd0) & ~pick_pair[1] & ~hold_pair[1] & ~clearing;
@@ -247,12 +267,15 @@ module gsu_remap (
       wire [6:0]  head_set   = (PAIR == 1) ? wb_head_set1 : wb_head_set0;
       wire [31:0] head_key   = (PAIR == 1) ? wb_head_key1 : wb_head_key0;
       wire [1:0]  head_level = (PAIR == 1) ? wb_head_level1 : wb_head_level0;
+      wire        head_none  = (PAIR == 1) ? (wb_count1 == 3'd0) : (wb_count0 == 3'd0);
       wire        write_way  = drain[PAIR] & ((WAY == 1) ? head_way : ~head_way);
 
-      assign sram_ce[i] = clearing | (pick_pair[PAIR] & ~stall) | write_way;
+      // a walk read needs an empty write buffer, so the head set is free for its address
+      assign sram_ce[i] = clearing | (pick_pair[PAIR] & ~stall) | walk_read[PAIR] | write_way;
       assign sram_we[i] = clearing | write_way;
       assign sram_addr[7*i+6:7*i] = clearing ? clear_ptr :
-                                    pick_pair[PAIR] ? sel_set : head_set;
+                                    pick_pair[PAIR] ? sel_set :
+                                    head_none ? walk_ptr[7:1] : head_set;
       assign sram_wdata[64*i+63:64*i] = clearing ? 64'd0 : {29'd0, 1'b1, head_level, head_key};
 
       gsu_sram_128x64 u_sram (
@@ -277,7 +300,6 @@ module gsu_remap (
   always @(posedge clk) begin
     if (!stall) begin
       s1_seed  <= sel_seed;
-      s1_walk  <= sel_walk;
       s1_key   <= sel_key;
       s1_pair  <= sel_pair;
       s1_set   <= sel_set;
@@ -315,7 +337,6 @@ module gsu_remap (
   always @(posedge clk) begin
     if (!stall) begin
       s2_seed       <= s1_seed;
-      s2_walk       <= s1_walk;
       s2_key        <= s1_key;
       s2_pair       <= s1_pair;
       s2_set        <= s1_set;
@@ -324,12 +345,40 @@ module gsu_remap (
       s2_ram_valid  <= ram_valid;
       s2_ram_match  <= ram_match;
       s2_ram_level  <= {way1_data[33:32], way0_data[33:32]};
-      s2_ram_key    <= {way1_data[31:0], way0_data[31:0]};
       s2_wb_hit     <= wb_hit_sel;
       s2_wb_match   <= wb_match_sel;
       s2_wb_level   <= wb_level_sel;
       s2_near       <= (s1_pair == s2_pair) & (s1_set == s2_set);
       s2_near_match <= s1_key == s2_key;
+    end
+  end
+
+  // walk stages, stalled with p1 and p2
+  wire [63:0] walk_way0;
+  wire [63:0] walk_way1;
+
+  assign walk_way0 = walk_s1_pair ? sram_rdata[191:128] : sram_rdata[63:0];
+  assign walk_way1 = walk_s1_pair ? sram_rdata[255:192] : sram_rdata[127:64];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      walk_s1_valid <= 1'b0;
+      walk_s2_valid <= 1'b0;
+    end else if (!stall) begin
+      walk_s1_valid <= walk_go;
+      walk_s2_valid <= walk_s1_valid;
+    end
+  end
+
+  // entries of level 0 and 1 are expanded at hop 1
+  always @(posedge clk) begin
+    if (!stall) begin
+      walk_s1_pair <= walk_ptr[0];
+      walk_s1_set  <= walk_ptr[7:1];
+      walk_s2_pair <= walk_s1_pair;
+      walk_s2_set  <= walk_s1_set;
+      walk_s2_take <= {walk_way1[34] & ~walk_way1[33], walk_way0[34] & ~walk_way0[33]};
+      walk_s2_key  <= {walk_way1[31:0], walk_way0[31:0]};
     end
   end
 
@@ -376,9 +425,10 @@ module gsu_remap (
   wire       write;
   wire       commit;
   wire       node_from_seed;
+  wire [1:0] walk_take;
   wire [1:0] walk_push;
 
-  assign s2_insert    = s2_valid & ~s2_walk;
+  assign s2_insert    = s2_valid;
   assign insert_level = s2_seed ? 2'd0 : {s2_tag[12], ~s2_tag[12]};
   assign hit          = |way_match;
   assign hit_way      = ~way_match[0];
@@ -401,8 +451,8 @@ module gsu_remap (
   assign write        = s2_insert & (alloc | lower) & ~wb_full;
 
   assign node_from_seed = s2_valid & s2_seed & (alloc | lower) & ~wb_full;
-  assign walk_push[0]   = s2_valid & s2_walk & s2_ram_valid[0] & ~s2_ram_level[1];
-  assign walk_push[1]   = s2_valid & s2_walk & s2_ram_valid[1] & ~s2_ram_level[3];
+  assign walk_take     = {2{walk_s2_valid}} & walk_s2_take;
+  assign walk_push     = {2{~stall}} & walk_take;
 
   // outputs of p2
   assign rsp_valid   = s2_insert & ~s2_seed & ~retry & ~rsp_sent;
@@ -525,12 +575,13 @@ module gsu_remap (
   wire [1:0]  node_reserve;
   wire [1:0]  node_release;
 
-  assign node_push_first  = commit & (node_from_seed | (|walk_push));
-  assign node_push_second = commit & (&walk_push);
-  assign node_first_data  = s2_seed      ? {1'b0, slice_id, lid9, s2_key} :
-                            walk_push[0] ? {1'b1, slice_id, s2_pair, s2_set, 1'b0, s2_ram_key[31:0]} :
-                                           {1'b1, slice_id, s2_pair, s2_set, 1'b1, s2_ram_key[63:32]};
-  assign node_second_data = {1'b1, slice_id, s2_pair, s2_set, 1'b1, s2_ram_key[63:32]};
+  // a walk read is never issued beside a seed or its re-probe, so at most two nodes arrive in a cycle
+  assign node_push_first  = (commit & node_from_seed) | (|walk_push);
+  assign node_push_second = &walk_push;
+  assign node_first_data  = walk_take[0] ? {1'b1, slice_id, walk_s2_pair, walk_s2_set, 1'b0, walk_s2_key[31:0]} :
+                            walk_take[1] ? {1'b1, slice_id, walk_s2_pair, walk_s2_set, 1'b1, walk_s2_key[63:32]} :
+                                           {1'b0, slice_id, lid9, s2_key};
+  assign node_second_data = {1'b1, slice_id, walk_s2_pair, walk_s2_set, 1'b1, walk_s2_key[63:32]};
 
   gsu_remap_node_fifo u_node_fifo (
     .clk         (clk),
@@ -552,10 +603,9 @@ module gsu_remap (
 
   // places held: fifo entries plus places reserved by seeds and walk reads in flight
   assign node_reserve = (pick_seed & ~stall) ? 2'd1 :
-                        (pick_walk & ~stall) ? 2'd2 : 2'd0;
-  assign node_release = ~commit              ? 2'd0 :
-                        s2_walk              ? 2'd2 - {1'b0, walk_push[0]} - {1'b0, walk_push[1]} :
-                        (s2_seed & ~retry)   ? {1'b0, ~node_from_seed} : 2'd0;
+                        walk_go              ? 2'd2 : 2'd0;
+  assign node_release = (walk_s2_valid & ~stall)     ? 2'd2 - {1'b0, walk_push[0]} - {1'b0, walk_push[1]} :
+                        (commit & s2_seed & ~retry) ? {1'b0, ~node_from_seed} : 2'd0;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -575,7 +625,7 @@ module gsu_remap (
   // phase-2 walk
   wire walk_in_flight;
 
-  assign walk_in_flight = (s1_valid & s1_walk) | (s2_valid & s2_walk);
+  assign walk_in_flight = walk_s1_valid | walk_s2_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -591,7 +641,7 @@ module gsu_remap (
         walk_issued <= 1'b0;
         walk_ptr    <= 8'd0;
       end else if (walk_active) begin
-        if (pick_walk && !stall) begin
+        if (walk_go) begin
           walk_ptr <= walk_ptr + 8'd1;
           if (walk_ptr == 8'd255)
             walk_issued <= 1'b1;
@@ -611,7 +661,7 @@ module gsu_remap (
   end
 
   // table clear
-  assign pipe_empty  = ~s1_valid & ~s2_valid & ~reprobe_valid;
+  assign pipe_empty  = ~s1_valid & ~s2_valid & ~reprobe_valid & ~walk_in_flight;
   assign clear_start = clear_pending & pipe_empty & ~clearing;
 
   always @(posedge clk) begin
@@ -644,6 +694,7 @@ module gsu_remap (
 
   wire unused_bits;
 
-  assign unused_bits = &{1'b0, scan_en, seed_hash[2:0], way0_data[63:35], way1_data[63:35]};
+  assign unused_bits = &{1'b0, scan_en, seed_hash[2:0], way0_data[63:35], way1_data[63:35],
+                         walk_way0[63:35], walk_way0[32], walk_way1[63:35], walk_way1[32]};
 
 endmodule
