@@ -83,11 +83,14 @@ The local ID ``{slice, pair, set, way}`` therefore maps the 4,096 local IDs of a
 the 4,096 slots of the unit. An entry holds the 32-bit key, a 2-bit level and a valid bit.
 
 A probe reads one set of one pair, which is two SRAMs and two 32-bit compares. A set without a match or a
-free way sends the insert on to the next probe in the order that the interface specification gives. All
-SRAMs are single port. A write waits in the write buffer of its pair (four entries) and is written in the
-first cycle in which that pair is not probed, so writes to one pair go on while the other is probed, and a
-stream of misses does not stall the probes. Probes search the write buffers and the in-flight stages by
-key and by set, so a repeated ID gets the slot of its first insert and two new IDs never take one way.
+free way sends the insert on to the next probe in the order that the interface specification gives.
+Probes 2k and 2k+1 of that order address the same set in the two pairs, so an even probe also reads the
+other pair whenever its write buffer is empty. P2 then decides the odd probe as well, and the insert goes
+on without a re-probe. All SRAMs are single port. A write waits in the write buffer of its pair (four
+entries) and is written in the first cycle in which that pair is not probed, so writes to one pair go on
+while the other is probed, and a stream of misses does not stall the probes. Probes search the write
+buffers and the in-flight stages by key and by set, so a repeated ID gets the slot of its first insert
+and two new IDs never take one way.
 
 Pipeline of one insert:
 
@@ -101,16 +104,16 @@ Pipeline of one insert:
      - select the source (re-probe, then crossbar request, then seed), address the pair, compare the key
        with the in-flight stages and the write buffers
    * - P1
-     - SRAM read of both ways, two 32-bit compares, hit flag registered
+     - SRAM read of both ways (of both pairs beside an even probe), 32-bit compares, hit flags registered
    * - P2
      - hit, allocate, re-probe or drop decided, bypass applied, response, seed record, node and feature
        requests issued
 
-The phase-2 table walk reads one set of one pair in a cycle in which P0 leaves that pair unused and its
-write buffer is empty, and its two stages move beside P1 and P2. It therefore takes no probe slot, and a
-slice that receives more inserts than the others still hands its nodes to the walker as fast as they are
-expanded. If the node queue holds fewer than two nodes, requests to the walk's pair wait until the walk has
-read it.
+The phase-2 table walk reads one set of one pair in a cycle in which P0 leaves that pair unused and holds
+no seed, provided that the pair's write buffer is empty. Its two stages move beside P1 and P2. It
+therefore takes no probe slot, and a slice that receives more inserts than the others still hands its
+nodes to the walker as fast as they are expanded. If the node queue holds fewer than two nodes, requests
+to the walk's pair wait until the walk has read it.
 
 P1 is the path that the architecture fixes in one cycle. It holds about 240 ps of SRAM clock-to-output
 (218 ps in the typical-only view plus its 10% derate), a 32-bit equality of about five gate levels and a
@@ -394,11 +397,12 @@ which some insert finds no slot within the probe limit:
      - 0.05%
      - 0
 
-The figures are from 2,000 batches (seed 1). A second run of 10,000 batches gave 0.12% at a limit of
-20. The plan's first limit of eight probes overflowed about half the batches, so the limit is twenty,
-which keeps 2,048 nodes well under 1%. About 12% of inserts need a re-probe, each of which adds three
-cycles to the round trip and counts as contention. Larger batches are accepted, and inserts that find no
-slot are dropped and reported (11% of batches at 2,560 nodes, 94% at 3,072).
+The figures are from 2,000 batches (seed 1). A second run of 10,000 batches gave 0.12% at a limit of 20.
+The plan's first limit of eight probes overflowed about half the batches, so the limit is twenty, which
+keeps 2,048 nodes well under 1%. About 12% of inserts go past their first probe. A re-probe adds three
+cycles to the round trip and counts as contention, unless the odd probe was read together with the even
+one. Larger batches are accepted, and inserts that find no slot are dropped and reported (11% of batches
+at 2,560 nodes, 94% at 3,072).
 
 Budgets
 -------

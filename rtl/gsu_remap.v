@@ -73,12 +73,24 @@ module gsu_remap (
   reg [1:0]  s2_wb_match;
   reg [3:0]  s2_wb_level;
   reg        s2_near;
+  reg        s2_cross;
   reg        s2_near_match;
+
+  // second pair, read beside an even probe
+  reg        s1_other;
+  reg        s2_other;
+  reg [1:0]  s2_other_ram_valid;
+  reg [1:0]  s2_other_ram_match;
+  reg [3:0]  s2_other_ram_level;
+  reg [1:0]  s2_other_wb_hit;
+  reg [1:0]  s2_other_wb_match;
+  reg [3:0]  s2_other_wb_level;
 
   // last write enqueued by p2
   reg        last_valid;
   reg        last_way;
   reg [1:0]  last_level;
+  reg        last_other;
 
   // outputs already taken while p2 waits
   reg        rsp_sent;
@@ -153,6 +165,8 @@ module gsu_remap (
   reg         walk_first;
   wire        walk_blocks_req;
   wire        walk_go;
+  wire        other_empty;
+  wire        other_read;
   wire        pick_req;
   wire        pick_seed;
   wire        pick_any;
@@ -196,7 +210,12 @@ module gsu_remap (
   assign pick_seed = ~reprobe_valid & ~req_valid & seed_valid & seed_room & node_room_one & ~clear_busy;
   assign pick_any  = reprobe_valid | pick_req | pick_seed;
   assign issue     = pick_any & ~stall;
-  assign walk_go   = walk_ready & ~(pick_any & (sel_seed | (sel_pair == walk_ptr[0]))) & ~stall;
+  // probes 2k and 2k+1 address the same set in the two pairs, so an even probe also reads the other
+  // pair when its write buffer is empty, and p2 goes on to the odd probe without a re-probe
+  assign other_empty = sel_pair ? (wb_count0 == 3'd0) : (wb_count1 == 3'd0);
+  assign other_read  = pick_any & ~sel_probe[0] & other_empty & ~stall;
+  assign walk_go     = walk_ready & ~(pick_any & (sel_seed | (sel_pair == walk_ptr[0]))) &
+                       ~(other_read & (sel_pair != walk_ptr[0])) & ~stall;
 
   assign req_ready  = ~reprobe_valid & req_room & ~walk_blocks_req & ~clear_busy & ~stall;
   assign seed_ready = ~reprobe_valid & ~req_valid & seed_room & node_room_one & ~clear_busy & ~stall;
@@ -240,21 +259,24 @@ module gsu_remap (
 
   // sram ports
   wire [1:0] pick_pair;
+  wire [1:0] other_pair;
   wire [1:0] walk_read;
   wire [1:0] drain;
   wire [1:0] hold_pair;
 
   assign pick_pair[0] = pick_any & ~sel_pair;
   assign pick_pair[1] = pick_any & sel_pair;
+  assign other_pair[0] = other_read & sel_pair;
+  assign other_pair[1] = other_read & ~sel_pair;
   assign walk_read[0] = walk_go & ~walk_ptr[0];
   assign walk_read[1] = walk_go & walk_ptr[0];
 
   // p1 keeps its read data while stalled, so its pair must not drain
-  assign hold_pair[0] = stall & ((s1_valid & ~s1_pair) | (walk_s1_valid & ~walk_s1_pair));
-  assign hold_pair[1] = stall & ((s1_valid & s1_pair) | (walk_s1_valid & walk_s1_pair));
+  assign hold_pair[0] = stall & ((s1_valid & (~s1_pair | s1_other)) | (walk_s1_valid & ~walk_s1_pair));
+  assign hold_pair[1] = stall & ((s1_valid & (s1_pair | s1_other)) | (walk_s1_valid & walk_s1_pair));
 
-  assign drain[0] = (wb_count0 != 3'd0) & ~pick_pair[0] & ~hold_pair[0] & ~clearing;
-  assign drain[1] = (wb_count1 != 3'd0) & ~pick_pair[1] & ~hold_pair[1] & ~clearing;
+  assign drain[0] = (wb_count0 != 3'd0) & ~pick_pair[0] & ~other_pair[0] & ~hold_pair[0] & ~clearing;
+  assign drain[1] = (wb_count1 != 3'd0) & ~pick_pair[1] & ~other_pair[1] & ~hold_pair[1] & ~clearing;
   assign wb_pop   = drain;
 
   genvar i;
@@ -271,10 +293,10 @@ module gsu_remap (
       wire        write_way  = drain[PAIR] & ((WAY == 1) ? head_way : ~head_way);
 
       // a walk read needs an empty write buffer, so the head set is free for its address
-      assign sram_ce[i] = clearing | (pick_pair[PAIR] & ~stall) | walk_read[PAIR] | write_way;
+      assign sram_ce[i] = clearing | (pick_pair[PAIR] & ~stall) | other_pair[PAIR] | walk_read[PAIR] | write_way;
       assign sram_we[i] = clearing | write_way;
       assign sram_addr[7*i+6:7*i] = clearing ? clear_ptr :
-                                    pick_pair[PAIR] ? sel_set :
+                                    (pick_pair[PAIR] | other_pair[PAIR]) ? sel_set :
                                     head_none ? walk_ptr[7:1] : head_set;
       assign sram_wdata[64*i+63:64*i] = clearing ? 64'd0 : {29'd0, 1'b1, head_level, head_key};
 
@@ -300,6 +322,7 @@ module gsu_remap (
   always @(posedge clk) begin
     if (!stall) begin
       s1_seed  <= sel_seed;
+      s1_other <= other_read;
       s1_key   <= sel_key;
       s1_pair  <= sel_pair;
       s1_set   <= sel_set;
@@ -313,6 +336,8 @@ module gsu_remap (
   wire [63:0] way1_data;
   wire [1:0]  ram_valid;
   wire [1:0]  ram_match;
+  wire [63:0] other0_data;
+  wire [63:0] other1_data;
   wire [1:0]  wb_hit_sel;
   wire [1:0]  wb_match_sel;
   wire [3:0]  wb_level_sel;
@@ -321,6 +346,9 @@ module gsu_remap (
   assign way1_data = s1_pair ? sram_rdata[255:192] : sram_rdata[127:64];
   assign ram_valid = {way1_data[34], way0_data[34]};
   assign ram_match = {way1_data[31:0] == s1_key, way0_data[31:0] == s1_key};
+
+  assign other0_data = s1_pair ? sram_rdata[63:0] : sram_rdata[191:128];
+  assign other1_data = s1_pair ? sram_rdata[127:64] : sram_rdata[255:192];
 
   assign wb_hit_sel   = s1_pair ? wb_hit1 : wb_hit0;
   assign wb_match_sel = s1_pair ? wb_match1 : wb_match0;
@@ -349,7 +377,16 @@ module gsu_remap (
       s2_wb_match   <= wb_match_sel;
       s2_wb_level   <= wb_level_sel;
       s2_near       <= (s1_pair == s2_pair) & (s1_set == s2_set);
+      s2_cross      <= (s1_pair != s2_pair) & (s1_set == s2_set);
       s2_near_match <= s1_key == s2_key;
+
+      s2_other           <= s1_valid & s1_other;
+      s2_other_ram_valid <= {other1_data[34], other0_data[34]};
+      s2_other_ram_match <= {other1_data[31:0] == s1_key, other0_data[31:0] == s1_key};
+      s2_other_ram_level <= {other1_data[33:32], other0_data[33:32]};
+      s2_other_wb_hit    <= s1_pair ? wb_hit0 : wb_hit1;
+      s2_other_wb_match  <= s1_pair ? wb_match0 : wb_match1;
+      s2_other_wb_level  <= s1_pair ? wb_level0 : wb_level1;
     end
   end
 
@@ -382,15 +419,26 @@ module gsu_remap (
     end
   end
 
-  // p2 view of the set, newest write first
+  // p2 view of both sets, newest write first
+  wire       near_first;
+  wire       near_other;
   wire [1:0] bypass_way;
   wire [1:0] way_valid;
   wire [1:0] way_match;
   wire [1:0] way_level0;
   wire [1:0] way_level1;
+  wire [1:0] other_bypass;
+  wire [1:0] other_valid;
+  wire [1:0] other_match;
+  wire [1:0] other_level0;
+  wire [1:0] other_level1;
 
-  assign bypass_way[0] = last_valid & s2_near & ~last_way;
-  assign bypass_way[1] = last_valid & s2_near & last_way;
+  // the last write went to the other pair of its probe if it took its odd probe
+  assign near_first = last_other ? s2_cross : s2_near;
+  assign near_other = last_other ? s2_near : s2_cross;
+
+  assign bypass_way[0] = last_valid & near_first & ~last_way;
+  assign bypass_way[1] = last_valid & near_first & last_way;
 
   assign way_valid = bypass_way | s2_wb_hit | s2_ram_valid;
 
@@ -404,7 +452,30 @@ module gsu_remap (
   assign way_level1 = bypass_way[1] ? last_level :
                       s2_wb_hit[1]  ? s2_wb_level[3:2] : s2_ram_level[3:2];
 
+  assign other_bypass[0] = last_valid & near_other & ~last_way;
+  assign other_bypass[1] = last_valid & near_other & last_way;
+
+  assign other_valid = other_bypass | s2_other_wb_hit | s2_other_ram_valid;
+
+  assign other_match[0] = other_bypass[0]    ? s2_near_match :
+                          s2_other_wb_hit[0] ? s2_other_wb_match[0] : (s2_other_ram_valid[0] & s2_other_ram_match[0]);
+  assign other_match[1] = other_bypass[1]    ? s2_near_match :
+                          s2_other_wb_hit[1] ? s2_other_wb_match[1] : (s2_other_ram_valid[1] & s2_other_ram_match[1]);
+
+  assign other_level0 = other_bypass[0]    ? last_level :
+                        s2_other_wb_hit[0] ? s2_other_wb_level[1:0] : s2_other_ram_level[1:0];
+  assign other_level1 = other_bypass[1]    ? last_level :
+                        s2_other_wb_hit[1] ? s2_other_wb_level[3:2] : s2_other_ram_level[3:2];
+
   // p2 decision
+  wire       first_hit;
+  wire       first_free;
+  wire       other_try;
+  wire       other_hit;
+  wire       other_free;
+  wire       use_other;
+  wire       final_pair;
+  wire [4:0] final_probe;
   wire       s2_insert;
   wire [1:0] insert_level;
   wire       hit;
@@ -430,22 +501,31 @@ module gsu_remap (
 
   assign s2_insert    = s2_valid;
   assign insert_level = s2_seed ? 2'd0 : {s2_tag[12], ~s2_tag[12]};
-  assign hit          = |way_match;
-  assign hit_way      = ~way_match[0];
-  assign hit_level    = hit_way ? way_level1 : way_level0;
-  assign any_free     = ~&way_valid;
-  assign free_way     = way_valid[0];
-  assign last_probe   = s2_probe == LAST_PROBE;
+  assign first_hit    = |way_match;
+  assign first_free   = ~&way_valid;
+  assign other_try    = s2_other & ~first_hit & ~first_free & (s2_probe != LAST_PROBE);
+  assign other_hit    = |other_match;
+  assign other_free   = ~&other_valid;
+  assign use_other    = other_try & (other_hit | other_free);
+  assign final_pair   = s2_pair ^ other_try;
+  assign final_probe  = s2_probe + {4'd0, other_try};
+
+  assign hit          = use_other ? other_hit : first_hit;
+  assign hit_way      = use_other ? ~other_match[0] : ~way_match[0];
+  assign hit_level    = use_other ? (hit_way ? other_level1 : other_level0) : (hit_way ? way_level1 : way_level0);
+  assign any_free     = use_other ? other_free : first_free;
+  assign free_way     = use_other ? other_valid[0] : way_valid[0];
+  assign last_probe   = final_probe == LAST_PROBE;
   assign lower        = hit & (insert_level < hit_level);
   assign alloc        = ~hit & any_free;
   assign drop         = ~hit & ~any_free & last_probe;
   assign reprobe      = ~hit & ~any_free & ~last_probe;
   assign final_way    = hit ? hit_way : free_way;
-  assign lid9         = {s2_pair, s2_set, final_way};
+  assign lid9         = {final_pair, s2_set, final_way};
   assign commit       = s2_valid & ~stall;
 
   // a re-probe can land on a pair whose write buffer is full: run the same probe again
-  assign wb_full      = s2_pair ? (wb_count1 == 3'd4) : (wb_count0 == 3'd4);
+  assign wb_full      = final_pair ? (wb_count1 == 3'd4) : (wb_count0 == 3'd4);
   assign replay       = (alloc | lower) & wb_full;
   assign retry        = reprobe | replay;
   assign write        = s2_insert & (alloc | lower) & ~wb_full;
@@ -494,6 +574,7 @@ module gsu_remap (
     if (!stall) begin
       last_way   <= final_way;
       last_level <= insert_level;
+      last_other <= other_try;
     end
   end
 
@@ -509,16 +590,16 @@ module gsu_remap (
     if (!stall) begin
       reprobe_seed  <= s2_seed;
       reprobe_key   <= s2_key;
-      reprobe_pair  <= s2_pair ^ ~replay;
-      reprobe_set   <= s2_set + {6'd0, s2_probe[0] & ~replay};
-      reprobe_probe <= s2_probe + {4'b0000, ~replay};
+      reprobe_pair  <= final_pair ^ ~replay;
+      reprobe_set   <= s2_set + {6'd0, final_probe[0] & ~replay};
+      reprobe_probe <= final_probe + {4'b0000, ~replay};
       reprobe_tag   <= s2_tag;
     end
   end
 
   // write buffers
-  assign wb_push[0] = commit & write & ~s2_pair;
-  assign wb_push[1] = commit & write & s2_pair;
+  assign wb_push[0] = commit & write & ~final_pair;
+  assign wb_push[1] = commit & write & final_pair;
 
   gsu_remap_wbuf u_wbuf_0 (
     .clk          (clk),
@@ -695,6 +776,7 @@ module gsu_remap (
   wire unused_bits;
 
   assign unused_bits = &{1'b0, scan_en, seed_hash[2:0], way0_data[63:35], way1_data[63:35],
+                         other0_data[63:35], other1_data[63:35],
                          walk_way0[63:35], walk_way0[32], walk_way1[63:35], walk_way1[32]};
 
 endmodule
