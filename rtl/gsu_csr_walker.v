@@ -371,7 +371,7 @@ module gsu_csr_walker (
       end
     end else begin
       if (column_start) begin
-        col_active <= (column_beats != 21'd0);
+        col_active <= (entry_degree[column_slot] != 25'd0);
         col_block <= entry_addr[column_slot][39:6];
         col_left <= column_beats;
       end else if (col_issue) begin

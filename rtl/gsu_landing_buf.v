@@ -141,8 +141,9 @@ module gsu_landing_buf #(
   wire        ram_enable;
   wire [7:0]  ram_address;
 
-  assign ram_enable = write || drain_go || load_go;
-  assign ram_address = write ? beat_row : (drain_go ? pick_row : {3'b111, load_pick_row});
+  // a beat holds the port whether or not it is expected, which keeps the row lookup off the address
+  assign ram_enable = beat_valid || drain_go || load_go;
+  assign ram_address = beat_valid ? beat_row : (drain_go ? pick_row : {3'b111, load_pick_row});
 
   genvar g;
   generate
