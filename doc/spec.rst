@@ -261,7 +261,8 @@ which a core reset clears.
 Scan
 ----
 
-Chains are split by clock domain and stay under 1,500 flops. Each slice has eight chains, and the top
+Chains are split by clock domain and stay under 1,600 flops, so a load takes at most 16 us at the
+100 MHz shift clock. Each slice has eight chains, and the top
 has fifteen ``clk`` chains and one ``hclk`` chain. They are stitched by location after the first
 placement and again once the clock tree stands. In the second pass a chain takes the flops of one leaf
 of the tree (a leaf buffer, or a clock gate that drives flops itself) one after the other and enters

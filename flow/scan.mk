@@ -1,7 +1,7 @@
 SCAN_RESULTS := build/scan_sim
 SCAN_SLICE_NETLIST ?= build/gsu_slice/final.v
 SCAN_TOP_NETLIST ?= build/gsu_top/final.v
-SCAN_MAX_LENGTH ?= 1500
+SCAN_MAX_LENGTH ?= 1600
 
 # The top's run simulates the slice netlist in every slice instance. With SCAN_TOP_SLICE=model each
 # slice chain is replaced by a shift register of its traced length and inversion.

@@ -209,7 +209,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=53.0, help="target, percent of the core")
     parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from the target, points")
     parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--chain-limit", type=int, default=1500)
+    parser.add_argument("--chain-limit", type=int, default=1600)
     parser.add_argument("--top-layer", default="M5")
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set chain_count 8
-set chain_limit 1500
+set chain_limit 1600
 set band_height 5400
 
 # once the clock tree stands, the chains are stitched again leaf by leaf; a hop between two
