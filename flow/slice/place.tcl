@@ -74,6 +74,9 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # every input that switches meets a buffer first, as sign-off asks of a block's ports
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# timing repair would take some of these out again
+set_dont_touch [get_cells input*]
+
 detailed_placement
 estimate_parasitics -placement
 # scan_en is held by case analysis, and repairs would leave every SE pin on one net

@@ -16,6 +16,11 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_hold 10
+
+# hold buffers on loaded nets can miss the limits again, in either mode
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_route -start_incremental
