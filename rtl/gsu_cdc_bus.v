@@ -47,7 +47,10 @@ module gsu_cdc_bus #(
 
   // source side: snapshot, then toggle request one cycle later
   always @(posedge src_clk or negedge dst_alive_src) begin
-    if (!dst_alive_src || !src_rst_n) begin
+    if (!dst_alive_src) begin
+      ack_stage1 <= 1'b0;
+      ack_sync <= 1'b0;
+    end else if (!src_rst_n) begin
       ack_stage1 <= 1'b0;
       ack_sync <= 1'b0;
     end else begin
@@ -59,7 +62,10 @@ module gsu_cdc_bus #(
   assign snapshot = src_rst_n && dst_alive_src && !snapped && (ack_sync == request);
 
   always @(posedge src_clk or negedge dst_alive_src) begin
-    if (!dst_alive_src || !src_rst_n) begin
+    if (!dst_alive_src) begin
+      request <= 1'b0;
+      snapped <= 1'b0;
+    end else if (!src_rst_n) begin
       request <= 1'b0;
       snapped <= 1'b0;
     end else if (snapped) begin
@@ -84,7 +90,10 @@ module gsu_cdc_bus #(
 
   // destination side: copy when the request level differs from ack
   always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst || !dst_rst_n) begin
+    if (!src_alive_dst) begin
+      request_stage1 <= 1'b0;
+      request_sync <= 1'b0;
+    end else if (!dst_rst_n) begin
       request_stage1 <= 1'b0;
       request_sync <= 1'b0;
     end else begin
@@ -96,7 +105,9 @@ module gsu_cdc_bus #(
   assign capture = (request_sync != ack);
 
   always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst || !dst_rst_n) begin
+    if (!src_alive_dst) begin
+      ack <= 1'b0;
+    end else if (!dst_rst_n) begin
       ack <= 1'b0;
     end else if (capture) begin
       ack <= request_sync;
@@ -119,7 +130,9 @@ module gsu_cdc_bus #(
 
   // valid: copied since the last reset of either side
   always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst || !dst_rst_n) begin
+    if (!src_alive_dst) begin
+      dst_valid <= 1'b0;
+    end else if (!dst_rst_n) begin
       dst_valid <= 1'b0;
     end else if (capture) begin
       dst_valid <= 1'b1;
