@@ -10,8 +10,7 @@ module gsu_landing_buf #(
   input  wire [511:0]             beat_data,
   input  wire [31:0]              col_awaiting,
   output wire                     beat_unexpected,
-  input  wire                     feat_accept_valid,
-  input  wire [7:0]               feat_accept_row,
+  input  wire                     beat_in_flight,
 
   input  wire                     fetch_valid,
   output wire                     fetch_ready,
@@ -41,7 +40,6 @@ module gsu_landing_buf #(
   localparam GROUPS = 14;
 
   reg [FEAT_ROWS-1:0] pending;
-  reg [FEAT_ROWS-1:0] issued;
   reg [FEAT_ROWS-1:0] full;
   reg [8:0]           tag [0:FEAT_ROWS-1];
   reg [7:0]           rows_used;
@@ -61,8 +59,10 @@ module gsu_landing_buf #(
   // column rows never index the feature state, so no read falls past its end
   assign beat_feature = (beat_row < 8'd224);
   assign beat_feature_row = beat_feature ? beat_row : 8'd0;
-  // a row reserved for a read takes beats only once the read is accepted on AR
-  assign beat_expected = beat_feature ? issued[beat_feature_row] : col_awaiting[beat_row[4:0]];
+  // a row reserved for a read takes beats only once the read has passed the AR handshake
+  assign beat_expected = beat_feature ?
+    (pending[beat_feature_row] && !beat_in_flight && !(feat_ar_valid && (feat_ar_tag == beat_row))) :
+    col_awaiting[beat_row[4:0]];
   assign write = beat_valid && beat_expected;
   assign beat_unexpected = beat_valid && !beat_expected;
 
@@ -163,7 +163,6 @@ module gsu_landing_buf #(
   always @(posedge clk) begin
     if (!rst_n) begin
       pending <= {FEAT_ROWS{1'b0}};
-      issued <= {FEAT_ROWS{1'b0}};
       full <= {FEAT_ROWS{1'b0}};
       rows_used <= 8'd0;
       sweep <= 8'd0;
@@ -187,12 +186,8 @@ module gsu_landing_buf #(
         pending[candidate_row] <= 1'b1;
         tag[candidate_row] <= fetch_lid;
       end
-      if (feat_accept_valid) begin
-        issued[(feat_accept_row < 8'd224) ? feat_accept_row : 8'd0] <= 1'b1;
-      end
       if (write && beat_feature) begin
         pending[beat_feature_row] <= 1'b0;
-        issued[beat_feature_row] <= 1'b0;
         full[beat_feature_row] <= 1'b1;
       end
       if (drain_go) begin

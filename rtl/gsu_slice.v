@@ -379,32 +379,45 @@ module gsu_slice #(
   // A credit returns when the port's AR handshake takes a read of this slice, and reads pass the port
   // in order. The read at the head of this queue is then outstanding and its row or entry may take beats.
   reg  [9:0] sent_id [0:3];
+  reg  [3:0] sent_valid;
   reg  [1:0] sent_head;
   reg  [1:0] sent_tail;
   wire [9:0] accept_id;
   wire       ptr_accept;
   wire       col_accept;
-  wire       feat_accept;
+  reg  [3:0] sent_match;
+  wire       beat_in_flight;
 
   assign accept_id = sent_id[sent_head];
   assign ptr_accept = ar_credit_q && (accept_id[9:8] == 2'b01);
   assign col_accept = ar_credit_q && (accept_id[9:5] == 5'b00111);
-  assign feat_accept = ar_credit_q && (accept_id[9:8] == 2'b00) && (accept_id[7:5] != 3'b111);
+
+  // a beat whose read is still in the AR register or waits for its handshake
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      sent_match[k] = sent_valid[k] && (sent_id[k] == r_id_q[9:0]);
+    end
+  end
+
+  assign beat_in_flight = (|sent_match) || (ar_valid && (ar_id[9:0] == r_id_q[9:0]));
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      sent_valid <= 4'd0;
       sent_head <= 2'd0;
       sent_tail <= 2'd0;
       for (k = 0; k < 4; k = k + 1) begin
         sent_id[k] <= 10'd0;
       end
     end else begin
+      if (ar_credit_q) begin
+        sent_valid[sent_head] <= 1'b0;
+        sent_head <= sent_head + 2'd1;
+      end
       if (ar_valid) begin
         sent_id[sent_tail] <= ar_id[9:0];
+        sent_valid[sent_tail] <= 1'b1;
         sent_tail <= sent_tail + 2'd1;
-      end
-      if (ar_credit_q) begin
-        sent_head <= sent_head + 2'd1;
       end
     end
   end
@@ -546,8 +559,7 @@ module gsu_slice #(
     .beat_data           (r_data_q),
     .col_awaiting        (col_awaiting),
     .beat_unexpected     (land_unexpected),
-    .feat_accept_valid   (feat_accept),
-    .feat_accept_row     (accept_id[7:0]),
+    .beat_in_flight      (beat_in_flight),
     .fetch_valid         (fetch_valid),
     .fetch_ready         (fetch_ready),
     .fetch_key           (fetch_key),
