@@ -195,11 +195,14 @@ context frees rows. The other 224 rows hold feature rows. A feature read is issu
 reserved, so ``rready`` never falls, and feature rows leave in any order, one a cycle.
 
 A row or walker entry takes R beats only once its read has passed the AR handshake. The port returns
-a slice's credit at the handshake, and the slice keeps the IDs of its last four reads in the order
-sent, so each credit marks the oldest as outstanding. The credit and the beat of one read each pass one
-port register and one slice input register, so a read answered in the cycle after its handshake still
-finds its row marked. A beat for a row or entry that is reserved but not yet outstanding is dropped and
-flagged as an unexpected beat. The two halves of a row pointer pair that straddles a 4 KB boundary are
+a slice's credit at the handshake, and the slice keeps the IDs of the reads it has sent and that wait for
+their handshake, in the order sent, so each credit makes the oldest outstanding. The walker marks its
+column rows and pointer entries by these credits. A pending feature row takes a beat unless its ID is
+still in the landing buffer's AR register, in the slice's AR register or in that queue, which keeps the
+lookup to six compares. The credit and the beat of one read each pass one port register and one slice
+input register, so a read answered in the cycle after its handshake already counts as outstanding. A
+beat for a row or entry that is reserved but not yet outstanding is dropped and flagged as an
+unexpected beat. The two halves of a row pointer pair that straddles a 4 KB boundary are
 two single-beat reads with one ID on one port, so they return in order.
 
 Batch and phase control
