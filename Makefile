@@ -20,7 +20,7 @@ BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_pulse 
 BENCH_PROBE_RUNS := config_cdc
 UNIT_BENCHES := gsu_remap gsu_xbar gsu_slice gsu_roundtrip
 
-.PHONY: help lint bench unit ci signoff signoff-slice signoff-top early clean
+.PHONY: help lint bench bench-probe unit ci signoff signoff-slice signoff-top early clean
 
 help:
 	@echo "targets: lint bench unit model slice-place slice-finish top-place top-route ci signoff handoff"
@@ -32,6 +32,10 @@ lint:
 bench:
 	$(call run_bench,tb/gsu_tb.f,gsu_tb,build/bench,$(BENCH_RUNS)); status=$$?; \
 	$(call run_bench,tb/gsu_tb_cdc.f,gsu_tb_cdc,build/bench,$(BENCH_PROBE_RUNS)) && [ $$status -eq 0 ]
+
+# the runs that probe inside the design, which the sign-off bench cannot hold
+bench-probe:
+	$(call run_bench,tb/gsu_tb_cdc.f,gsu_tb_cdc,build/bench,$(BENCH_PROBE_RUNS))
 
 unit:
 	$(foreach bench,$(UNIT_BENCHES),$(call run_unit,tb/unit/$(bench).f,$(bench)_tb,build/unit/$(bench)) &&) true

@@ -36,6 +36,7 @@ signoff_step() {
 step lock signoff_step lock signoff/gsu_slice.toml --only lock
 step function signoff_step function signoff/gsu_top.toml --only lock,design,bench,coverage,mutants
 step unit make unit
+step crossing-probe make bench-probe
 step slice-place make slice-place
 step slice-floorplan-check make slice-check
 step slice-equivalence make slice-equiv
