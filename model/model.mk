@@ -5,13 +5,16 @@ MODEL_BUILD ?= build/model
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
-RUMUR_FLAGS ?= --deadlock-detection stuttering
+MODEL_THREADS ?= 4
+RUMUR_FLAGS ?= --deadlock-detection stuttering --threads $(MODEL_THREADS)
 
 MODEL_RUNS := xbar_credit xbar_credit_fast xbar_credit_wide \
               remap_pipeline remap_pipeline_two_sets
 MODEL_PLANTED := xbar_planted_credit xbar_planted_no_stall \
-                 remap_planted_no_wb_compare remap_planted_no_wb_stall \
-                 remap_planted_no_set_compare
+                 remap_planted_no_wb_compare remap_planted_no_wb_room \
+                 remap_planted_no_set_compare remap_planted_bypass_pair \
+                 remap_planted_no_other_bypass remap_planted_no_other_compare \
+                 remap_planted_no_other_hold
 
 # source model and sed program of every run
 xbar_credit_source := xbar_credit
@@ -32,7 +35,8 @@ remap_pipeline_two_sets_source := remap_pipeline
 remap_pipeline_two_sets_sed := -e 's/^  SETS: .*/  SETS: 2;/' \
   -e 's/^  PROBE_LIMIT: .*/  PROBE_LIMIT: 3;/' \
   -e 's/^  HASH_FIRST: .*/  HASH_FIRST: 4;/' -e 's/^  HASH_LAST: .*/  HASH_LAST: 4;/' \
-  -e 's/^  FILL_LAST: .*/  FILL_LAST: 7;/' -e '/^liveness/d'
+  -e 's/^  FILL_LAST: .*/  FILL_LAST: 7;/' -e '/^liveness/d' \
+  -e '/cover "replay on a full write buffer"/d' -e '/^cover "write buffer full"/d'
 
 # planted errors
 xbar_planted_credit_source := xbar_credit
@@ -45,15 +49,30 @@ xbar_planted_no_stall_sed := \
 
 remap_planted_no_wb_compare_source := remap_pipeline
 remap_planted_no_wb_compare_sed := \
-  -e 's/^        apply_write(candidate\.view, read_pair, s, wb\[read_pair\]\.slot\[i\]);/        -- compare removed/'
+  -e 's/^        apply_write(stage2\.view, p, s, wb\[p\]\.slot\[i\]);/        -- compare removed/'
 
-remap_planted_no_wb_stall_source := remap_pipeline
-remap_planted_no_wb_stall_sed := -e 's/^  WB_FULL_STALL: true;/  WB_FULL_STALL: false;/'
+remap_planted_no_wb_room_source := remap_pipeline
+remap_planted_no_wb_room_sed := -e 's/^  REPLAY: true;/  REPLAY: false;/' \
+  -e 's/^  ROOM_CHECK: true;/  ROOM_CHECK: false;/'
 
 # only the run with two sets can see this one
 remap_planted_no_set_compare_source := remap_pipeline
 remap_planted_no_set_compare_sed := $(remap_pipeline_two_sets_sed) \
   -e 's/^    if w\.pair = p & w\.set = s then/    if w.pair = p then/'
+
+remap_planted_bypass_pair_source := remap_pipeline
+remap_planted_bypass_pair_sed := -e 's/^    if w\.cross then/    if false then/'
+
+remap_planted_no_other_bypass_source := remap_pipeline
+remap_planted_no_other_bypass_sed := -e 's/^    if near_other & r\.other then/    if false then/'
+
+remap_planted_no_other_compare_source := remap_pipeline
+remap_planted_no_other_compare_sed := \
+  -e 's/^          apply_write(stage2\.oview, 1 - p, s, wb\[1 - p\]\.slot\[i\]);/          -- compare removed/'
+
+remap_planted_no_other_hold_source := remap_pipeline
+remap_planted_no_other_hold_sed := \
+  -e 's/^      if stage1\.full & (q = probe_pair(stage1\.key, stage1\.probe) | stage1\.other) then/      if stage1.full \& q = probe_pair(stage1.key, stage1.probe) then/'
 
 .PHONY: model model-planted model-overflow model-clean
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin

@@ -5,8 +5,16 @@ const
   PROBE_LIMIT: 2;
   WB_DEPTH: 2;
 
-  -- an allocation or lowering that finds its write buffer full stalls the pipeline
-  WB_FULL_STALL: true;
+  -- an allocation or lowering that finds its write buffer full runs the same probe again
+  -- through the re-probe register
+  REPLAY: true;
+
+  -- a new insert waits until its pair has a write buffer place for it and for every insert ahead
+  -- of it in that pair
+  ROOM_CHECK: true;
+
+  -- an even probe also reads the other pair when that pair's write buffer is empty
+  OTHER_READ: true;
 
   SLOTS: 2 * SETS * WAYS;
   DROPPED: SLOTS;
@@ -39,14 +47,19 @@ type
 
   view_t: array [way_t] of entry_t;
 
+  -- other: an even probe that also read the same set of the other pair into oview
   insert_t: record
     full: boolean;
     key: key_t;
     level: level_t;
     probe: probe_t;
     view: view_t;
+    other: boolean;
+    oview: view_t;
   end;
 
+  -- first and cross are known to the bypass only: the pair of the writer's first read and
+  -- whether the write took the odd probe read beside it
   write_t: record
     full: boolean;
     pair: pair_t;
@@ -54,6 +67,8 @@ type
     way: way_t;
     key: key_t;
     level: level_t;
+    first: pair_t;
+    cross: boolean;
   end;
 
   wb_t: record
@@ -132,12 +147,46 @@ begin
   return e.key = k;
 end;
 
--- bypass of one write into a view
+-- write buffer entry onto a view
 procedure apply_write(var v: view_t; p: pair_t; s: set_t; w: write_t);
 begin
   if w.full then
     if w.pair = p & w.set = s then
       set_entry(v[w.way], w.key, w.level);
+    end;
+  end;
+end;
+
+-- bypass of the last write into both views of the insert behind it
+procedure apply_last(var r: insert_t; w: write_t);
+var p: pair_t;
+    s: set_t;
+    near: boolean;
+    cross: boolean;
+    near_first: boolean;
+    near_other: boolean;
+begin
+  if w.full & r.full then
+    p := probe_pair(r.key, r.probe);
+    s := probe_set(r.key, r.probe);
+    near := w.first = p & w.set = s;
+    cross := w.first != p & w.set = s;
+
+    -- a write that took its odd probe went to the pair opposite its first read
+    if w.cross then
+      near_first := cross;
+      near_other := near;
+    else
+      near_first := near;
+      near_other := cross;
+    end;
+
+    if near_first then
+      set_entry(r.view[w.way], w.key, w.level);
+    end;
+    if near_other & r.other then
+      cover "last write bypassed into the other pair's view" true;
+      set_entry(r.oview[w.way], w.key, w.level);
     end;
   end;
 end;
@@ -180,11 +229,15 @@ begin
 end;
 
 procedure wb_push(w: write_t);
+var e: write_t;
 begin
   if wb[w.pair].count = WB_DEPTH then
     error "write into a full write buffer";
   end;
-  wb[w.pair].slot[wb[w.pair].count] := w;
+  e := w;
+  undefine e.first;
+  undefine e.cross;
+  wb[w.pair].slot[wb[w.pair].count] := e;
   wb[w.pair].count := wb[w.pair].count + 1;
 end;
 
@@ -223,6 +276,9 @@ procedure clock(offer: insert_t; out_stall: boolean);
 var
   p: pair_t;
   s: set_t;
+  final: probe_t;
+  cross: boolean;
+  v: view_t;
   hit: boolean;
   free: boolean;
   way: way_t;
@@ -231,6 +287,8 @@ var
   candidate: insert_t;
   stall: boolean;
   read_pair: pair_t;
+  other_pair: pair_t;
+  replay: boolean;
   e: entry_t;
   a: arch_t;
 begin
@@ -239,37 +297,62 @@ begin
   stall := false;
   hit := false;
   free := false;
+  cross := false;
+  replay := false;
 
-  -- P2 decision
+  -- P2 decision, first probe
   if stage2.full then
-    p := probe_pair(stage2.key, stage2.probe);
-    s := probe_set(stage2.key, stage2.probe);
+    final := stage2.probe;
+    v := stage2.view;
     for w: way_t do
-      if !hit & same_key(stage2.view[w], stage2.key) then
+      if !hit & same_key(v[w], stage2.key) then
         hit := true;
         way := w;
       end;
     end;
     if !hit then
       for w: way_t do
-        if !free & !stage2.view[w].valid then
+        if !free & !v[w].valid then
           free := true;
           way := w;
         end;
       end;
     end;
 
+    -- odd probe from the other pair's read
+    if !hit & !free & stage2.other & stage2.probe + 1 < PROBE_LIMIT then
+      cross := true;
+      final := stage2.probe + 1;
+      v := stage2.oview;
+      for w: way_t do
+        if !hit & same_key(v[w], stage2.key) then
+          hit := true;
+          way := w;
+        end;
+      end;
+      if !hit then
+        for w: way_t do
+          if !free & !v[w].valid then
+            free := true;
+            way := w;
+          end;
+        end;
+      end;
+    end;
+    p := probe_pair(stage2.key, final);
+    s := probe_set(stage2.key, final);
+
     if hit then
-      if stage2.level < stage2.view[way].level then
+      if stage2.level < v[way].level then
         write.full := true;
       end;
     elsif free then
       write.full := true;
-    elsif stage2.probe + 1 < PROBE_LIMIT then
+    elsif final + 1 < PROBE_LIMIT then
       next_probe.full := true;
       next_probe.key := stage2.key;
       next_probe.level := stage2.level;
-      next_probe.probe := stage2.probe + 1;
+      next_probe.probe := final + 1;
     end;
     if write.full then
       write.pair := p;
@@ -277,26 +360,45 @@ begin
       write.way := way;
       write.key := stage2.key;
       write.level := stage2.level;
+      write.first := probe_pair(stage2.key, stage2.probe);
+      write.cross := cross;
+    end;
+
+    if REPLAY & write.full & wb[p].count = WB_DEPTH then
+      cover "replay on a full write buffer" true;
+      replay := true;
+      clear_write(write);
+      next_probe.full := true;
+      next_probe.key := stage2.key;
+      next_probe.level := stage2.level;
+      next_probe.probe := final;
     end;
 
     if out_stall & !next_probe.full then
       stall := true;
     end;
-    if WB_FULL_STALL & write.full then
-      if wb[p].count = WB_DEPTH then
-        stall := true;
-      end;
-    end;
   end;
 
   if stall then
-    -- no read in a stalled cycle, so both write buffers drain
-    drain(0);
-    drain(1);
+    -- P1 keeps its read data, so the pairs it read must not drain, and the pair that P0 would
+    -- address does not drain either
+    for q: pair_t do
+      if stage1.full & (q = probe_pair(stage1.key, stage1.probe) | stage1.other) then
+        if wb[q].count > 0 & q != probe_pair(stage1.key, stage1.probe) then
+          cover "drain of the other pair held for P1" true;
+        end;
+      elsif reprobe.full & q = probe_pair(reprobe.key, reprobe.probe) then
+        -- addressed by P0
+      elsif !reprobe.full & offer.full & q = home_pair[offer.key] then
+        -- addressed by P0
+      else
+        drain(q);
+      end;
+    end;
     return;
   end;
 
-  if stage2.full & (hit | free) then
+  if stage2.full & (hit | free) & !replay then
     a := committed();
     e := a[p][s][way];
     if free & e.valid then
@@ -305,18 +407,21 @@ begin
     if hit & !same_key(e, stage2.key) then
       error "level written into a slot of another key";
     end;
-    if hit & e.level != stage2.view[way].level then
+    if hit & e.level != v[way].level then
       error "decision used a stale level";
     end;
     if write.full & stage2.level = 0 then
       queue_node(stage2.key);
+    end;
+    if cross then
+      cover "odd probe decided beside the even one" true;
     end;
     record_result(stage2.key, slot_index(p, s, way), stage2.level);
   elsif stage2.full & !next_probe.full then
     record_result(stage2.key, DROPPED, stage2.level);
   end;
 
-  -- P0 select, address and buffer compare
+  -- P0 select and SRAM read, the other pair beside an even probe when its buffer is empty
   if reprobe.full then
     candidate := reprobe;
   else
@@ -324,30 +429,49 @@ begin
   end;
   if candidate.full then
     read_pair := probe_pair(candidate.key, candidate.probe);
+    other_pair := 1 - read_pair;
     s := probe_set(candidate.key, candidate.probe);
     for w: way_t do
       candidate.view[w] := table[read_pair][s][w];
     end;
-    for i: 0..WB_DEPTH-1 do
-      if i < wb[read_pair].count then
-        apply_write(candidate.view, read_pair, s, wb[read_pair].slot[i]);
+    if OTHER_READ & candidate.probe % 2 = 0 & wb[other_pair].count = 0 then
+      candidate.other := true;
+      for w: way_t do
+        candidate.oview[w] := table[other_pair][s][w];
       end;
+    else
+      candidate.other := false;
     end;
-    apply_write(candidate.view, read_pair, s, write);
   end;
 
-  -- P1 moves to P2 and sees the decision of this cycle
+  -- P1 compares the write buffers of both pairs and moves to P2, where the last write is bypassed
   stage2 := stage1;
   if stage2.full then
-    apply_write(stage2.view, probe_pair(stage2.key, stage2.probe),
-                probe_set(stage2.key, stage2.probe), write);
+    p := probe_pair(stage2.key, stage2.probe);
+    s := probe_set(stage2.key, stage2.probe);
+    for i: 0..WB_DEPTH-1 do
+      if i < wb[p].count then
+        apply_write(stage2.view, p, s, wb[p].slot[i]);
+      end;
+    end;
+    if stage2.other then
+      for i: 0..WB_DEPTH-1 do
+        if i < wb[1 - p].count then
+          cover "other pair's write buffer searched with an entry" true;
+          apply_write(stage2.oview, 1 - p, s, wb[1 - p].slot[i]);
+        end;
+      end;
+    end;
+    apply_last(stage2, write);
   end;
   stage1 := candidate;
   reprobe := next_probe;
 
   -- a write buffer drains in a cycle in which its pair is not read
   for q: pair_t do
-    if !candidate.full | q != read_pair then
+    if !candidate.full then
+      drain(q);
+    elsif q != read_pair & !(candidate.other & q = other_pair) then
       drain(q);
     end;
   end;
@@ -395,9 +519,27 @@ ruleset hashes: HASH_FIRST..HASH_LAST; fill: FILL_FIRST..FILL_LAST do
   end;
 end;
 
+-- write buffer places a new insert needs in its pair, one for itself and each insert ahead of it
+function room(p: pair_t): boolean;
+var n: 0..WB_DEPTH + 2;
+begin
+  n := wb[p].count;
+  if stage1.full then
+    if probe_pair(stage1.key, stage1.probe) = p then
+      n := n + 1;
+    end;
+  end;
+  if stage2.full then
+    if probe_pair(stage2.key, stage2.probe) = p then
+      n := n + 1;
+    end;
+  end;
+  return !ROOM_CHECK | n < WB_DEPTH;
+end;
+
 ruleset k: key_t; l: level_t; out_stall: boolean do
   rule "insert offered"
-    !reprobe.full & (!out_stall | stage2.full)
+    !reprobe.full & (!out_stall | stage2.full) & room(home_pair[k])
   ==>
   var offer: insert_t;
   begin
