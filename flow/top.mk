@@ -16,7 +16,9 @@ SLICE_FAST_LIB ?= $(abspath build/gsu_slice/gsu_slice_fast.lib)
 SLICE_TYPICAL_LIB ?= $(abspath build/gsu_slice/gsu_slice_typical.lib)
 SLICE_GDS ?= $(abspath build/gsu_slice/final.gds)
 
-PLACE_DENSITY ?= 0.6
+# At 0.6 one netlist of the repaired RTL left a crossbar hotspot that global routing could not fit
+# (154% near the spine's centre), and another kept 101 slew misses on a scan_en branch after the ECO.
+PLACE_DENSITY ?= 0.55
 
 # supply bumps and the peak powers that the drop estimate assumes (mW, V)
 BUMP_PITCH ?= 50
