@@ -1,7 +1,7 @@
 Release 1.1: the release run of the candidate
 =============================================
 
-The release steps of issue 14 run on the candidate's layouts, with both goals of release 1.1 still
+The release steps run on the candidate's layouts, with both goals of release 1.1 still
 open. The run shows what the release bars make of the candidate, and it cannot pass while the goals
 are open: with ``--release`` an open item fails.
 
