@@ -314,6 +314,10 @@ module gsu_tb;
     slverr_pct = 0;
     inject_valid[0] = 0;
     inject_valid[1] = 0;
+    ar_hold[0] = 0;
+    ar_hold[1] = 0;
+    inject_quiet[0] = 0;
+    inject_quiet[1] = 0;
   end
 
   // everything the bench drives changes at the falling edge of clk
@@ -1868,6 +1872,80 @@ module gsu_tb;
       stray_region[0] = 0;
       close_batch(b, 0, 1);
     end
+    t_stray_rows();
+  endtask
+
+  // Port 0 holds arready low from before the batch, so each of its slices has four reads sent and
+  // more feature rows reserved behind them. A beat for every landing row of those slices must then
+  // be dropped, whether its read is at the port, in the slice's AR queue or not yet sent.
+  task automatic t_stray_rows();
+    gsu_batch b;
+    u32_q s;
+    int homed[4];
+    int taken[4];
+    int start;
+    bit offered;
+    longint t0;
+    set_config(make_cfg(1, 0, 8, 8, rng.word()));
+
+    // eight seeds homed in each slice of port 0
+    start = rng.below(graph.n);
+    for (int i = 0; i < graph.n; i++) begin
+      u32 id;
+      bit [10:0] h;
+      id = graph.ids[(start + i) % graph.n];
+      h = home_hash(id);
+      if (h[2] == 1'b0 && homed[h[1:0]] < 8) begin
+        s.push_back(id);
+        homed[h[1:0]]++;
+      end
+    end
+
+    // hold AR until the seeds are in
+    ar_hold[0] = 1;
+    b = new_batch("stray beats for every row of port 0");
+    queue_seeds(s, 0, 1);
+    t0 = cycle;
+    while (seed_q.size() != 0 && cycle - t0 < 2000)
+      @(posedge clk);
+    offered = 0;
+    repeat (100) begin
+      @(posedge clk);
+      offered |= m0_axi_arvalid;
+    end
+    foreach (b.seeds[i]) begin
+      bit [10:0] h;
+      h = home_hash(b.seeds[i]);
+      if (h[2] == 1'b0)
+        taken[h[1:0]]++;
+    end
+    $display("stray beat: %0d, %0d, %0d and %0d seeds of slices 0 to 3 taken while port 0 holds arready low",
+             taken[0], taken[1], taken[2], taken[3]);
+    for (int slice = 0; slice < 4; slice++)
+      if (taken[slice] < 5)
+        fail($sformatf("stray beat: %0d seeds of slice %0d taken while AR was held, too few to fill its reads", taken[slice], slice));
+    if (!offered)
+      fail("stray beat: port 0 offered no read while arready was held low");
+
+    // a beat for every feature row of the four slices
+    inject_quiet[0] = 1;
+    for (int slice = 0; slice < 4; slice++)
+      for (int row = 0; row < 224; row++) begin
+        inject_id[0] = {2'(slice), 2'b00, 8'(row)};
+        inject_valid[0] = 1;
+        while (inject_valid[0])
+          @(posedge clk);
+      end
+    clk_wait(8);
+    inject_quiet[0] = 0;
+    if (mem_outstanding[0] != 0)
+      fail($sformatf("stray beat: %0d reads taken on port 0 while arready was held low", mem_outstanding[0]));
+    $display("stray beat: 896 beats sent after %0d cycles of held AR", cycle - t0);
+
+    // answer every read
+    ar_hold[0] = 0;
+    wait_batch(b, 100000);
+    close_batch(b, 0, 1);
   endtask
 
   // copies of the configuration crossing against the loads of its holding registers, watched by

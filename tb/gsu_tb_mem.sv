@@ -192,7 +192,8 @@ module gsu_tb_mem (
           rvalid = 1;
           b_left = 0;
           stray_out = stray_state == 1;
-          $display("[%0d] port %0d: unexpected beat with rid %03h", cycle, port, inject_id[port]);
+          if (!inject_quiet[port])
+            $display("[%0d] port %0d: unexpected beat with rid %03h", cycle, port, inject_id[port]);
         end else begin
           int i;
           i = pick_read();
@@ -229,6 +230,8 @@ module gsu_tb_mem (
       if (ar_stall && (!arvalid || araddr != ar_addr_held || arid != ar_id_held || arlen != ar_len_held))
         fail($sformatf("port %0d: AR changed while stalled", port));
       arready = !rng.chance(arready_low_pct);
+      if (ar_hold[port])
+        arready = 0;
       if (stray_state == 0 && stray_region[port] != 0 && arvalid === 1'b1) begin
         int region;
         void'(mem_graph.read_block(araddr, region));

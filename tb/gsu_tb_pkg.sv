@@ -39,6 +39,8 @@ package gsu_tb_pkg;
   int col_read_count;
   int stray_region[2];
   int stray_count[2];
+  bit ar_hold[2];
+  bit inject_quiet[2];
 
   // crossing probe, in builds that have it
   bit cdc_probe_on;
