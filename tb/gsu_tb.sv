@@ -1364,10 +1364,11 @@ module gsu_tb;
     end
   endfunction
 
-  // below full_sets the first node of a pair-0 set of slice 0 comes by a re-probe from its full
-  // pair-1 set, and these re-probes between new pair-0 nodes fill the write buffer of pair 0 to
-  // its fourth entry
-  task automatic write_buffer_burst(input int full_sets, input int expanders);
+  // below full_sets the first node of a set of the target pair comes by a re-probe from its full
+  // set in the other pair, and these re-probes between new nodes of the target pair fill its write
+  // buffer to the fourth entry
+  task automatic write_buffer_burst(input int slice, input bit target, input int full_sets, input int expanders,
+                                    output u32_q fillers, output u32_q stored);
     gsu_graph g;
     gsu_batch b;
     bit taken[u32];
@@ -1378,23 +1379,25 @@ module gsu_tb;
     int fill_x[$];
     int first_x[$];
     int second_x[$];
+    bit [7:0] elsewhere;
     g = new;
+    elsewhere = ~(8'd1 << slice);
     for (int s = 0; s < full_sets; s++)
       for (int w = 0; w < 2; w++)
-        filler.push_back(g.add_node(hashed_id({7'(s), 1'b1, 3'd0}, taken)));
+        filler.push_back(g.add_node(hashed_id({7'(s), ~target, 3'(slice)}, taken)));
     for (int s = 0; s < 128; s++) begin
       bit pair;
-      pair = s < full_sets;
-      first.push_back(g.add_node(hashed_id({7'(s), pair, 3'd0}, taken)));
-      second.push_back(g.add_node(hashed_id({7'(s), pair, 3'd0}, taken)));
+      pair = s < full_sets ? ~target : target;
+      first.push_back(g.add_node(hashed_id({7'(s), pair, 3'(slice)}, taken)));
+      second.push_back(g.add_node(hashed_id({7'(s), pair, 3'(slice)}, taken)));
     end
     first.shuffle();
     second.shuffle();
     for (int e = 0; e < (filler.size() + 15) / 16; e++)
-      fill_x.push_back(g.add_node(fresh_id(8'hFE, taken, place)));
+      fill_x.push_back(g.add_node(fresh_id(elsewhere, taken, place)));
     for (int e = 0; e < expanders; e++) begin
-      first_x.push_back(g.add_node(fresh_id(8'hFE, taken, place)));
-      second_x.push_back(g.add_node(fresh_id(8'hFE, taken, place)));
+      first_x.push_back(g.add_node(fresh_id(elsewhere, taken, place)));
+      second_x.push_back(g.add_node(fresh_id(elsewhere, taken, place)));
     end
     foreach (filler[i])
       g.add_edge(fill_x[i / 16], filler[i]);
@@ -1406,7 +1409,7 @@ module gsu_tb;
     graph = g;
     mem_graph = g;
     set_config(make_cfg(0, 0, 16, 16, rng.word()));
-    b = new_batch("write buffer of pair 0 full");
+    b = new_batch($sformatf("write buffer of pair %0d in slice %0d full", target, slice));
 
     // three waves, each after the previous one has landed
     foreach (fill_x[e])
@@ -1417,9 +1420,35 @@ module gsu_tb;
       queue_seed(g.gen_id[second_x[e]], e == 0 ? 600 : 0, e == expanders - 1);
     wait_batch(b, 100000);
     close_batch(b);
+    fillers.delete();
+    foreach (filler[i])
+      fillers.push_back(g.gen_id[filler[i]]);
+    stored.delete();
+    foreach (first[i])
+      stored.push_back(g.gen_id[first[i]]);
+    foreach (second[i])
+      stored.push_back(g.gen_id[second[i]]);
+  endtask
+
+  // The write buffer keeps its entries once they are drained, and the cleared table must not find
+  // them. The fillers come back first, so that every node of the burst probes its old pair again.
+  // Seeds far enough apart then keep that buffer below two entries, and every node of the burst is
+  // new again and must be read and expanded.
+  task automatic stale_write_buffer(u32_q fillers, u32_q ids);
+    gsu_batch b;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    b = new_batch("fillers and nodes of the last burst again");
+    foreach (fillers[i])
+      queue_seed(fillers[i], 0, 0);
+    foreach (ids[i])
+      queue_seed(ids[i], i == 0 ? 500 : 6, i == ids.size() - 1);
+    wait_batch(b, 100000);
+    close_batch(b);
   endtask
 
   task automatic t_backpressure();
+    u32_q fillers;
+    u32_q stored;
     graph = random_graph(400, 0, 24, 32'hB0C4_0011);
     mem_graph = graph;
     edge_ready_pct = 40;
@@ -1445,7 +1474,9 @@ module gsu_tb;
     edge_ready_pct = 100;
 
     repeat (3)
-      write_buffer_burst(96, 10);
+      write_buffer_burst(0, 0, 96, 10, fillers, stored);
+    write_buffer_burst(2, 1, 96, 10, fillers, stored);
+    stale_write_buffer(fillers, stored);
   endtask
 
   task automatic t_errors();
