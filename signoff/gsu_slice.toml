@@ -83,3 +83,8 @@ reason = "row pointers are 8-byte words, so the interface takes the base's low t
 what = "unread_input"
 names = ["r_resp[0]"]
 reason = "SLVERR and DECERR are reported alike, and OKAY and EXOKAY differ only in bit 0"
+
+[[allow]]
+what = "unread_input"
+names = ["r_last"]
+reason = "every read is one beat but a pointer pair's burst, whose halves the walker tells apart by a flag of its entry"
