@@ -339,6 +339,29 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 14,830 (sign-off)
      - release-1.1-attempt-2.rst
+   * - clean-4 sign-off
+     - gsu_slice
+     - 9dcf24f (repaired RTL)
+     - ``make signoff`` from a fresh clone: GDS, full sign-off, SIGNOFF FAIL on gatesim, power and drop
+       (builds killed by hand) and structure (``r_last`` unlisted)
+     - +0.029
+     - 0
+     - +0.027 / +0.009 (sign-off)
+     - 3,294
+     - 0
+     - 8,485 (sign-off)
+     - clean-signoff-4.rst
+   * - clean-4 sign-off
+     - gsu_top
+     - 9dcf24f (repaired RTL, density 0.55)
+     - the same run: GDS; sign-off not ended when recorded, 21 checks passed
+     - +0.076
+     - 0
+     - +0.027 / +0.010 (sign-off timing folder)
+     - 44,823
+     - 0
+     - not read
+     - clean-signoff-4.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
