@@ -318,6 +318,12 @@ module gsu_tb;
     ar_hold[1] = 0;
     inject_quiet[0] = 0;
     inject_quiet[1] = 0;
+    split_meet[0] = 0;
+    split_meet[1] = 0;
+    ar_trickle[0] = 0;
+    ar_trickle[1] = 0;
+    ar_watch[0] = 0;
+    ar_watch[1] = 0;
   end
 
   // everything the bench drives changes at the falling edge of clk
@@ -1125,6 +1131,64 @@ module gsu_tb;
       fail($sformatf("STATUS %08h: BATCHES_DONE should count from the core reset", d));
 
     test_mode_reset(s2[0:19]);
+    reset_at_pointer_accept();
+  endtask
+
+  // In test mode rst_n is low over the single rising edge at which slice 0 learns that the port took
+  // the row pointer read of its walker entry 15, two cycles after the AR handshake. The memory drops
+  // the read, so after the reset no read is outstanding, and a beat with its ID sent while the next
+  // batch is open and quiet must be dropped and flagged.
+  task automatic reset_at_pointer_accept();
+    gsu_batch b;
+    u32_q s;
+    u32_q s2;
+    bit [11:0] id;
+    longint t0;
+    for (int i = 0; i < graph.n && s.size() < 20; i++) begin
+      bit [10:0] h;
+      h = home_hash(graph.ids[i]);
+      if (h[2:0] == 3'd0)
+        s.push_back(graph.ids[i]);
+    end
+    s2 = pick_seeds(graph, 17, 1);
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    test_mode = 1;
+    id = {2'd0, 2'b01, 8'h0f};
+    ar_watch_id[0] = id;
+    ar_watch_hit[0] = 0;
+    ar_watch[0] = 1;
+    b = new_batch("test mode, reset at a pointer read's accept, aborted");
+    queue_seeds(s, 0, 1);
+    t0 = cycle;
+    while (!ar_watch_hit[0]) begin
+      @(posedge clk);
+      if (b.edge_done || cycle - t0 > 5000)
+        die("reset at accept: no row pointer read of walker entry 15 in slice 0");
+    end
+    ar_watch[0] = 0;
+    clk_wait(1);
+    $display("reset at accept: rst_n low over the edge of cycle %0d, read %03h taken two cycles before", cycle + 1, id);
+    rst_assert_req = 1;
+    @(posedge clk);
+    rst_release_req = 1;
+    seed_q.delete();
+    seed_last_q.delete();
+    seed_delay_q.delete();
+    batches.delete();
+    batches_done_exp = 0;
+    b = new_batch("beat of a read taken at the core reset");
+    for (int i = 0; i < 16; i++)
+      queue_seed(s2[i], 0, 0);
+    while (b.seeds.size() < 16)
+      @(posedge clk);
+    wait_quiet(300);
+    inject_id[0] = id;
+    inject_valid[0] = 1;
+    clk_wait(50);
+    queue_seed(s2[16], 0, 1);
+    wait_batch(b, 20000);
+    close_batch(b, 0, 1);
+    test_mode = 0;
   endtask
 
   // one rising edge with rst_n low cuts a batch, and the same seeds must then give a complete batch
@@ -1560,6 +1624,75 @@ module gsu_tb;
     $display("errors: overflow batch dropped %0d seeds and %0d inserts", drops, b.dropped_inserts);
     if (drops == 0)
       fail("overflow batch dropped no seed");
+
+    split_pair_meet();
+    trickle_strays();
+  endtask
+
+  // The second read of a split pointer pair waits on AR until the first read's beat goes out, and is
+  // taken in that cycle, so the walker sees the entry's read accepted and answered at once.
+  task automatic split_pair_meet();
+    gsu_graph g;
+    u32_q s;
+    g = new;
+    g.random_nodes(rng, 200, rng.word());
+    g.random_edges(rng, 0, 199, 0, 12, 0, 199);
+    for (int k = 0; k < 8; k++) begin
+      int v;
+      v = g.add_node(32'd511 + 32'(512 * k));
+      g.random_edges(rng, v, v, 4, 20, 0, 199);
+      s.push_back(32'd511 + 32'(512 * k));
+    end
+    g.build();
+    graph = g;
+    mem_graph = g;
+    rowptr_base = 40'h10_0000_0000;
+    program_bases();
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    split_meet_count[0] = 0;
+    split_meet_count[1] = 0;
+    split_meet[0] = 1;
+    split_meet[1] = 1;
+    run_batch("second half of a split pair taken with the first beat", s, 0, 5000);
+    split_meet[0] = 0;
+    split_meet[1] = 0;
+    $display("errors: %0d split pointer pairs met by their first beat", split_meet_count[0] + split_meet_count[1]);
+    if (split_meet_count[0] + split_meet_count[1] == 0)
+      fail("split pair: no second read was taken in the cycle of its first beat");
+    rowptr_base = ROWPTR_BASE;
+    program_bases();
+  endtask
+
+  // Seeds homed on port 1 have new neighbors in slice 0 alone, so port 0 carries only slice 0's
+  // feature reads, whose landing rows follow one another. Port 0 takes one read every six cycles,
+  // and in the next cycle sends a beat naming the row four reads later. With the slice's four
+  // credits in use, that row's read is then in the slice's AR register, on its way to the port.
+  task automatic trickle_strays();
+    gsu_graph g;
+    gsu_batch b;
+    bit taken[u32];
+    int place[int];
+    u32_q s;
+    g = new;
+    for (int i = 0; i < 6; i++)
+      s.push_back(g.gen_id[g.add_node(fresh_id(8'hF0, taken, place))]);
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 16; k++)
+        g.add_edge(i, g.add_node(fresh_id(8'h01, taken, place, 2)));
+    g.build();
+    graph = g;
+    mem_graph = g;
+    set_config(make_cfg(1, 0, 16, 16, rng.word()));
+    trickle_count[0] = 0;
+    ar_trickle[0] = 1;
+    b = new_batch("beats for feature reads on their way to the port");
+    queue_seeds(s, 0, 1);
+    wait_batch(b, 20000);
+    ar_trickle[0] = 0;
+    $display("errors: %0d beats sent for feature reads not yet taken on port 0", trickle_count[0]);
+    if (trickle_count[0] == 0)
+      fail("trickled reads: no beat was sent");
+    close_batch(b, 0, trickle_count[0] != 0);
   endtask
 
   task automatic t_review();

@@ -47,6 +47,15 @@ module gsu_tb_mem (
   int stray_wait;
   bit stray_out;
 
+  // second read of a split pointer pair, taken with the first read's beat
+  int meet_index;
+  bit meet_now;
+
+  // feature reads taken one at a time, each followed by a beat for the read after four more
+  int trickle_gap;
+  bit trickle_due;
+  bit [11:0] trickle_id;
+
   initial begin
     cycle = 0;
     arready = 0;
@@ -60,6 +69,8 @@ module gsu_tb_mem (
     ar_stall = 0;
     stray_state = 0;
     stray_out = 0;
+    trickle_gap = 0;
+    trickle_due = 0;
   end
 
   function automatic void drive_beat();
@@ -117,6 +128,8 @@ module gsu_tb_mem (
         err_block[araddr + 40'd64] = 1;
     end
     read_count++;
+    if (ar_watch[port] && arid == ar_watch_id[port])
+      ar_watch_hit[port] = 1;
     q_id.push_back(arid);
     q_addr.push_back(araddr);
     q_len.push_back(int'(arlen) + 1);
@@ -125,6 +138,23 @@ module gsu_tb_mem (
   endfunction
 
   // pick a read that is due and is the oldest of its ID
+  function automatic bit is_outstanding(bit [11:0] id);
+    foreach (q_id[i])
+      if (q_id[i] == id)
+        return 1;
+    return 0;
+  endfunction
+
+  // the oldest read of the ID on AR, if it is the first half of its split pointer pair
+  function automatic int split_first();
+    if (!split_meet[port] || arvalid !== 1'b1 || arid[9:8] != 2'b01 || araddr[11:0] != 0)
+      return -1;
+    foreach (q_id[i])
+      if (q_id[i] == arid)
+        return (q_addr[i] == araddr - 40'd64 && q_len[i] == 1) ? i : -1;
+    return -1;
+  endfunction
+
   function automatic int pick_read();
     bit seen[int];
     int chosen;
@@ -174,7 +204,11 @@ module gsu_tb_mem (
       inject_valid[port] = 0;
       stray_state = 0;
       stray_out = 0;
+      trickle_gap = 0;
+      trickle_due = 0;
     end else begin
+      meet_index = split_first();
+      meet_now = 0;
 
       // read data
       if (!rvalid || r_taken) begin
@@ -183,6 +217,30 @@ module gsu_tb_mem (
         if (b_left > 0) begin
           b_beat++;
           drive_beat();
+        end else if (meet_index >= 0) begin
+          b_id = q_id[meet_index];
+          b_addr = q_addr[meet_index];
+          b_left = 1;
+          b_err = q_err[meet_index];
+          b_beat = 0;
+          q_id.delete(meet_index);
+          q_addr.delete(meet_index);
+          q_len.delete(meet_index);
+          q_due.delete(meet_index);
+          q_err.delete(meet_index);
+          drive_beat();
+          meet_now = 1;
+          split_meet_count[port]++;
+        end else if (trickle_due) begin
+          trickle_due = 0;
+          if (!is_outstanding(trickle_id)) begin
+            rdata = {16{32'hDEAD_BEEF}};
+            rid = trickle_id;
+            rresp = 2'b00;
+            rlast = 1;
+            rvalid = 1;
+            trickle_count[port]++;
+          end
         end else if (inject_valid[port]) begin
           inject_valid[port] = 0;
           rdata = {16{32'hDEAD_BEEF}};
@@ -232,6 +290,20 @@ module gsu_tb_mem (
       arready = !rng.chance(arready_low_pct);
       if (ar_hold[port])
         arready = 0;
+      if (meet_index >= 0)
+        arready = meet_now && rready;
+      trickle_due = 0;
+      if (ar_trickle[port]) begin
+        arready = 0;
+        if (trickle_gap > 0)
+          trickle_gap--;
+        else if (arvalid === 1'b1) begin
+          arready = 1;
+          trickle_gap = 5;
+          trickle_due = arid[9:8] == 2'b00 && arid[7:0] < 8'd224;
+          trickle_id = {arid[11:8], 8'((int'(arid[7:0]) + 4) % 224)};
+        end
+      end
       if (stray_state == 0 && stray_region[port] != 0 && arvalid === 1'b1) begin
         int region;
         void'(mem_graph.read_block(araddr, region));

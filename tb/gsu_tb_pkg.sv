@@ -41,6 +41,13 @@ package gsu_tb_pkg;
   int stray_count[2];
   bit ar_hold[2];
   bit inject_quiet[2];
+  bit split_meet[2];
+  int split_meet_count[2];
+  bit ar_trickle[2];
+  int trickle_count[2];
+  bit ar_watch[2];
+  bit [11:0] ar_watch_id[2];
+  bit ar_watch_hit[2];
 
   // crossing probe, in builds that have it
   bit cdc_probe_on;
