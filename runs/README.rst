@@ -368,3 +368,25 @@ sustained-throughput.rst. The power estimate at the sustained run is in sustaine
 
 runs/signoff.csv is written by the sign-off command itself (``signoff run CONFIG --record``) and is
 not edited by hand. It holds the figures of the last full run of each level.
+   * - clean-5 sign-off
+     - gsu_slice
+     - fb4e63d
+     - ``make signoff`` from a fresh clone: GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - +0.029
+     - 0
+     - +0.009
+     - 3,294
+     - 0
+     - 8,485 (sign-off)
+     - clean-signoff-5.rst
+   * - clean-5 sign-off
+     - gsu_top
+     - fb4e63d
+     - the same run: GDS, 27 sign-off checks passed, last eight not reported in the session; own checks and hand-off pass
+     - +0.076 (sign-off)
+     - 0
+     - +0.027 / +0.010 (sign-off)
+     - 44,823
+     - 0
+     - not read
+     - clean-signoff-5.rst

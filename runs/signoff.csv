@@ -1,19 +1,19 @@
 name,figure,value
 gsu_slice,bench_feature_rows_per_cycle,1
 gsu_slice,bench_feature_rows_single_slice_per_cycle,0.21
-gsu_slice,bench_sustained_inserts_per_cycle,5.03
-gsu_slice,cell_area_um2,8278.31
+gsu_slice,bench_sustained_inserts_per_cycle,5.26
+gsu_slice,cell_area_um2,8485.17
 gsu_slice,core_area_um2,29000
 gsu_slice,die_area_um2,29123.7
 gsu_slice,excepted_endpoints,0
 gsu_slice,exceptions,2
-gsu_slice,hold_slack_ns,0.003029
+gsu_slice,hold_slack_ns,0.00912
 gsu_slice,period_ns,1.25
-gsu_slice,power_mw,46.0946
-gsu_slice,setup_slack_ns,0.07426
-gsu_slice,synth_cells,44352
-gsu_slice,timed_endpoints,50498
-gsu_slice,wire_length_um,475703
+gsu_slice,power_mw,46.8274
+gsu_slice,setup_slack_ns,0.029212
+gsu_slice,synth_cells,43831
+gsu_slice,timed_endpoints,51374
+gsu_slice,wire_length_um,491826
 gsu_top,bench_feature_rows_per_cycle,1
 gsu_top,bench_feature_rows_single_slice_per_cycle,0.21
 gsu_top,bench_sustained_inserts_per_cycle,5.03
