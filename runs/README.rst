@@ -382,7 +382,7 @@ not edited by hand. It holds the figures of the last full run of each level.
    * - clean-5 sign-off
      - gsu_top
      - fb4e63d
-     - the same run: GDS, 27 sign-off checks passed, last eight not reported in the session; own checks and hand-off pass
+     - the same run: GDS, 29 sign-off checks passed, last six not reported in the session; own checks and hand-off pass
      - +0.076 (sign-off)
      - 0
      - +0.027 / +0.010 (sign-off)

@@ -67,7 +67,8 @@ The top's checks that had reported all passed:
 
 From its timing folder (sta.tsv of each mode and corner): setup +76.3 ps at SS, hold +26.9 ps at SS
 and +9.9 ps at FF. From its drop analysis: 1.38% on VDD and 1.39% on VSS against 1.8%. Mutants 86.7%
-of all and 100% of control. The checks routing, clocks, sdc, constrained, exceptions, goals, levels
+of all and 100% of control. Clocks (16 of 16) and sdc (21 of 21) passed at 17,941 and 17,944 s, just after this record was
+first written. The checks routing, constrained, exceptions, goals, levels
 and record had not reported. The sign-off command was then auditing the constraints of the shift
 mode at SS, one port at a time, and the func mode's audit had not started. The verdict, the goals'
 figures (cell area and power) and the record of the top are therefore not known, and the integration
