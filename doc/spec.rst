@@ -242,8 +242,8 @@ One ``clk`` tree at the top feeds the spine registers and the eight slice clock 
 against the slices' own insertion delay. Clock gates are instantiated for the reservoirs, the scan
 registers, the crosspoint queues and the feature staging registers, with the test enable tied to
 ``scan_en``. All core registers use a synchronous reset, since no ASAP7 scan flop has an asynchronous
-one. Only the reset synchronizers, the first stages of the data synchronizers and the toggles of the two
-bus crossings with their synchronizers are non-scan cells, because these clear asynchronously.
+one. Only the reset synchronizers, the first stages of all synchronizers and the writing side's toggles
+of the two bus crossings are non-scan cells, because these clear asynchronously or may go metastable.
 In test mode the core reset comes straight from ``rst_n``. The select sits after the distribution
 registers and is an inverter and an AND-OR cell placed in the RTL, so that ``test_mode`` held at 0
 removes every arc from the pin to the core registers. Synthesis would otherwise build the mux with a
@@ -252,14 +252,21 @@ consensus term, which keeps such an arc.
 The register file crosses to ``clk`` by a continuous toggle handshake. The ``hclk`` side copies the
 writable registers into holding registers and toggles a request whenever the previous copy has been
 acknowledged. The ``clk`` side takes the holding registers two synchronizer stages after the request
-changes and toggles the acknowledge. A reset of either side clears the toggles and synchronizers of
-both sides. Each side learns of the other's reset through a reset synchronizer, which clears the
-handshake at once and releases it two edges after that reset ends, so that no toggle from before a
-reset is taken as a transfer or an acknowledge and every copy is of holding registers that have stood
-for the synchronizer delay. The core uses its copy only after one complete transfer since the last
-reset of either side, which is how a core reset alone gets the configuration back and a register reset
-clears ENABLE at once. The status returns the same way, but a register reset keeps the status copy,
-which a core reset clears.
+changes and toggles the acknowledge. The status returns to ``hclk`` the same way. In each crossing,
+a reset of the reading side clears the toggles and synchronizers of both sides, its own at its edges
+and the writing side's at once through a reset synchronizer, which holds them until two edges after
+that reset ends. No toggle from before the reset is then taken as a transfer or an acknowledge, and
+every copy is of holding registers that have stood for the synchronizer delay. That clear can stop the
+holding registers' clock gate at once, but only while no copy is due, and registers cut short are
+loaded again in full before the next request. A reset of the writing
+side leaves the handshake running. The reading side learns of it through a reset synchronizer and a
+two-flop synchronizer after it, so the copy's validity changes only at the reading side's edges, and
+the copy counts again from the second transfer after that reset, because the first may carry holding
+registers loaded before it. After ``hresetn`` falls, ENABLE leaves the core at the second or third
+``clk`` edge and ``s_seed_tready`` falls one edge later. The core sees the registers' reset values two
+transfers later. A core reset keeps the configuration copy, which the core uses again after one
+transfer. A register reset keeps the status copy. After a core reset reaches the crossing, STATUS and
+the LAST registers read 0 from the third or fourth ``hclk`` edge on, until two transfers later.
 
 Scan
 ----

@@ -9,8 +9,8 @@ module gsu_cdc_bus #(
   input  wire             dst_clk,
   input  wire             dst_rst_n,
   output wire [WIDTH-1:0] dst_data,
-  output reg              dst_valid,
-  output reg              dst_current
+  output wire             dst_valid,
+  output wire             dst_current
 );
 
   reg  [WIDTH-1:0] hold_data;
@@ -25,14 +25,20 @@ module gsu_cdc_bus #(
   reg              ack_sync;
 
   wire             src_alive_dst;
-  reg              ack;
+  wire             src_alive_ok;
   reg              request_stage1;
   reg              request_sync;
+  reg              ack;
   wire             capture;
+  reg              fresh;
+  reg              valid_copy;
+  reg              current_copy;
 
-  // A reset of either side clears the toggles and synchronizers of both sides, so that no toggle
-  // from before it is taken as a transfer or an acknowledge. The other side learns of it through a
-  // reset synchronizer, which catches any pulse and clears at once; the own reset acts at the next edge.
+  // A reset of the destination (the reading side) clears the toggles and synchronizers of both
+  // sides: its own at its edges, the source's at once through a reset synchronizer that holds them
+  // until two source edges after that reset ends. A reset of the source (the writing side) leaves
+  // the handshake running, so nothing in the destination changes at once: the destination learns of
+  // it through a reset synchronizer, which catches any pulse, and a two-flop synchronizer after it.
   gsu_reset_sync u_dst_reset_sync (
     .clk       (src_clk),
     .rst_n_in  (dst_rst_n),
@@ -45,12 +51,15 @@ module gsu_cdc_bus #(
     .rst_n_out (src_alive_dst)
   );
 
+  gsu_sync u_src_alive_sync (
+    .clk      (dst_clk),
+    .async_in (src_alive_dst),
+    .sync_out (src_alive_ok)
+  );
+
   // source side: snapshot, then toggle request one cycle later
   always @(posedge src_clk or negedge dst_alive_src) begin
     if (!dst_alive_src) begin
-      ack_stage1 <= 1'b0;
-      ack_sync <= 1'b0;
-    end else if (!src_rst_n) begin
       ack_stage1 <= 1'b0;
       ack_sync <= 1'b0;
     end else begin
@@ -59,13 +68,13 @@ module gsu_cdc_bus #(
     end
   end
 
-  assign snapshot = src_rst_n && dst_alive_src && !snapped && (ack_sync == request);
+  // The holding registers load only while no copy is due. The enable can fall at once when the
+  // destination's reset clears this side; holding registers cut short then are loaded again in
+  // full before the next request toggle, since the clear leaves snapped at 0.
+  assign snapshot = dst_alive_src && !snapped && (ack_sync == request);
 
   always @(posedge src_clk or negedge dst_alive_src) begin
     if (!dst_alive_src) begin
-      request <= 1'b0;
-      snapped <= 1'b0;
-    end else if (!src_rst_n) begin
       request <= 1'b0;
       snapped <= 1'b0;
     end else if (snapped) begin
@@ -88,12 +97,10 @@ module gsu_cdc_bus #(
     hold_data <= src_data;
   end
 
-  // destination side: copy when the request level differs from ack
-  always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst) begin
-      request_stage1 <= 1'b0;
-      request_sync <= 1'b0;
-    end else if (!dst_rst_n) begin
+  // destination side: copy when the request level differs from ack. Every flop here changes only
+  // at a destination edge, so the copy's clock gate and the outputs do too.
+  always @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
       request_stage1 <= 1'b0;
       request_sync <= 1'b0;
     end else begin
@@ -104,10 +111,8 @@ module gsu_cdc_bus #(
 
   assign capture = (request_sync != ack);
 
-  always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst) begin
-      ack <= 1'b0;
-    end else if (!dst_rst_n) begin
+  always @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
       ack <= 1'b0;
     end else if (capture) begin
       ack <= request_sync;
@@ -128,24 +133,35 @@ module gsu_cdc_bus #(
 
   assign dst_data = ~copy_n;
 
-  // valid: copied since the last reset of either side
-  always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst) begin
-      dst_valid <= 1'b0;
-    end else if (!dst_rst_n) begin
-      dst_valid <= 1'b0;
+  // After a reset of the source the first copy may still be of holding registers loaded before it;
+  // the copy after that was loaded after the acknowledge of the first, so it counts.
+  always @(posedge dst_clk) begin
+    if (!src_alive_ok) begin
+      fresh <= 1'b0;
     end else if (capture) begin
-      dst_valid <= 1'b1;
+      fresh <= 1'b1;
     end
   end
 
-  // current: copied since the last reset of the source; a reset of the destination keeps the copy
-  always @(posedge dst_clk or negedge src_alive_dst) begin
-    if (!src_alive_dst) begin
-      dst_current <= 1'b0;
-    end else if (capture) begin
-      dst_current <= 1'b1;
+  // valid: a counted copy since the last reset of either side
+  always @(posedge dst_clk) begin
+    if (!src_alive_ok || !dst_rst_n) begin
+      valid_copy <= 1'b0;
+    end else if (capture && fresh) begin
+      valid_copy <= 1'b1;
     end
   end
+
+  // current: a counted copy since the last reset of the source; a reset of the destination keeps it
+  always @(posedge dst_clk) begin
+    if (!src_alive_ok) begin
+      current_copy <= 1'b0;
+    end else if (capture && fresh) begin
+      current_copy <= 1'b1;
+    end
+  end
+
+  assign dst_valid = valid_copy && src_alive_ok;
+  assign dst_current = current_copy && src_alive_ok;
 
 endmodule

@@ -84,12 +84,12 @@ reason = "held while the request toggle is in flight and taken two synchronizer 
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_regs.u_config_cdc.u_src_reset_sync.stage1", "u_regs.u_config_cdc.u_src_reset_sync.stage2", "u_regs.u_status_cdc.u_dst_reset_sync.stage1", "u_regs.u_status_cdc.u_dst_reset_sync.stage2"]
-reason = "the register reset, asserted at once and released through a reset synchronizer in clk, clears the clk side of both bus handshakes"
+reason = "the register reset, asserted at once and released through a reset synchronizer in clk: it clears the clk side of the status handshake, and the configuration copy is marked stale through a two-flop synchronizer after it"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n[8]"]
-reason = "the core reset, asserted at once and released through a reset synchronizer in hclk, clears the hclk side of both bus handshakes"
+reason = "the core reset, asserted at once and released through a reset synchronizer in hclk: it clears the hclk side of the configuration handshake, and the status copy is marked stale through a two-flop synchronizer after it"
 
 [[crossing]]
 scheme = "reset"

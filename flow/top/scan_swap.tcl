@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the reset synchronizer and the first stage of every gsu_sync stay plain flops
-set keep_patterns {u_clk_reset_sync.* *_sync.stage1*}
+# the reset synchronizer, the first stage of every gsu_sync and of each bus crossing's request synchronizer stay plain flops
+set keep_patterns {u_clk_reset_sync.* *_sync.stage1* *_cdc.request_stage1*}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
