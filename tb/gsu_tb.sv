@@ -213,6 +213,15 @@ module gsu_tb;
   end
   /* verilator lint_on ZERODLY */
 
+  realtime clk_rise_at;
+  realtime hclk_rise_at;
+
+  always @(posedge clk)
+    clk_rise_at = $realtime;
+
+  always @(posedge hclk)
+    hclk_rise_at = $realtime;
+
   // bench state
   longint cycle;
   gsu_rng rng = new(64'd1);
@@ -2169,6 +2178,280 @@ module gsu_tb;
     run_batch("after the reset sweep", pick_seeds(graph, 10, 0), 0);
   endtask
 
+  // hclk is moved so that each rising hclk edge comes lead_ns after a rising clk edge, which then holds
+  // for every hclk edge while clk runs at half the hclk period
+  task automatic hclk_lead(input real lead_ns);
+    real lead;
+    real shift;
+    @(posedge hclk);
+    lead = $realtime - clk_rise_at;
+    while (lead >= period_ns)
+      lead -= period_ns;
+    shift = lead_ns - lead;
+    if (shift < -0.0005)
+      shift += period_ns;
+    if (shift > 0.0005)
+      hclk_stretch_ns = shift;
+    repeat (2) @(posedge hclk);
+    lead = $realtime - clk_rise_at;
+    while (lead >= period_ns)
+      lead -= period_ns;
+    if (lead < lead_ns - 0.0005 || lead > lead_ns + 0.0005)
+      die($sformatf("hclk edges %0.3f ns after clk edges, wanted %0.3f ns", lead, lead_ns));
+  endtask
+
+  // rst_n falls in the clk cycle before the clk edge that lies lead_ns ahead of a rising hclk edge, so
+  // the core reset reaches the distribution register at that clk edge
+  task automatic core_reset_before_hclk(input real lead_ns, input int edges, output realtime hclk_at);
+    realtime next_clk;
+    real gap;
+    int n;
+    n = 0;
+    do begin
+      @(posedge clk);
+      next_clk = $realtime + period_ns;
+      hclk_at = hclk_rise_at;
+      while (hclk_at <= next_clk)
+        hclk_at += 2.5;
+      gap = hclk_at - next_clk - lead_ns;
+      if (++n > 64)
+        die($sformatf("no clk edge lies %0.3f ns before a rising hclk edge", lead_ns));
+    end while (gap < -0.0005 || gap > 0.0005);
+    rst_assert_req = 1;
+    clk_wait(edges);
+    rst_release_req = 1;
+  endtask
+
+  bit status_stream;
+  u32 stream_data[$];
+  realtime stream_at[$];
+
+  // STATUS in every hclk cycle while status_stream is set, each value with the edge that registered it
+  task automatic status_reads();
+    realtime at;
+    @(negedge hclk);
+    ahb_hsel = 1;
+    ahb_haddr = A_STATUS;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    while (status_stream) begin
+      @(posedge hclk);
+      at = $realtime;
+      @(negedge hclk);
+      stream_data.push_back(ahb_hrdata);
+      stream_at.push_back(at);
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // One batch has closed, then the core reset reaches the core lead_ns before the hclk edge that
+  // registers a STATUS read. That read must return the status from before the reset.
+  task automatic status_reset_edge(input real lead_ns);
+    realtime hclk_at;
+    int at_index;
+    int old_reads;
+    int n;
+    bit left_old;
+    bit bad_order;
+    bit bad_value;
+    u32 d;
+    run_batch($sformatf("before a core reset %0.0f ps ahead of hclk", 1000.0 * lead_ns), pick_seeds(graph, 8, 0), 0);
+    hclk_lead(lead_ns);
+    stream_data.delete();
+    stream_at.delete();
+    status_stream = 1;
+    fork
+      status_reads();
+      begin
+        hclk_wait(4);
+        core_reset_before_hclk(lead_ns, 4, hclk_at);
+        n = 0;
+        while ((stream_data.size() == 0 || stream_data[$] != 32'h0000_0001) && n < 4000) begin
+          @(posedge hclk);
+          n++;
+        end
+        status_stream = 0;
+      end
+    join
+    batches_done_exp = 0;
+
+    if (core_reset_at < hclk_at - lead_ns - 0.0005 || core_reset_at > hclk_at - lead_ns + 0.0005)
+      fail($sformatf("core reset reached the core at %0.3f ns, not %0.0f ps before the hclk edge at %0.3f ns",
+                     core_reset_at, 1000.0 * lead_ns, hclk_at));
+    at_index = -1;
+    foreach (stream_at[i])
+      if (stream_at[i] > hclk_at - 0.0005 && stream_at[i] < hclk_at + 0.0005)
+        at_index = i;
+    if (at_index < 0) begin
+      fail($sformatf("no STATUS read registered at the hclk edge at %0.3f ns", hclk_at));
+      return;
+    end
+    for (int i = 0; i < at_index; i++)
+      if (stream_data[i] != 32'h0001_0001) begin
+        fail($sformatf("STATUS read registered at %0.3f ns, before the core reset, returned %08h", stream_at[i], stream_data[i]));
+        break;
+      end
+    if (stream_data[at_index] != 32'h0001_0001)
+      fail($sformatf("STATUS read registered at %0.3f ns, %0.0f ps after the core reset reached the core, returned %08h instead of 00010001",
+                     hclk_at, 1000.0 * lead_ns, stream_data[at_index]));
+
+    // the old status, then 0, then the core's status after the reset
+    old_reads = 0;
+    left_old = 0;
+    bad_order = 0;
+    bad_value = 0;
+    for (int i = at_index + 1; i < stream_data.size(); i++) begin
+      d = stream_data[i];
+      if (d == 32'h0001_0001) begin
+        if (left_old && !bad_order) begin
+          fail($sformatf("STATUS read registered at %0.3f ns returned 00010001 again after the core reset", stream_at[i]));
+          bad_order = 1;
+        end
+        if (!left_old)
+          old_reads++;
+      end else begin
+        left_old = 1;
+        if (d != 32'h0 && d != 32'h0000_0001 && !bad_value) begin
+          fail($sformatf("STATUS read registered at %0.3f ns returned %08h after the core reset", stream_at[i], d));
+          bad_value = 1;
+        end
+      end
+    end
+    if (stream_data[$] != 32'h0000_0001)
+      fail($sformatf("STATUS %08h, not READY %0d hclk cycles after the core reset", stream_data[$], n));
+    $display("reset_edges: core reset %0.0f ps before the hclk edge at %0.3f ns, STATUS read there %08h, %0d more reads of 00010001, READY after %0d reads",
+             1000.0 * lead_ns, hclk_at, stream_data[at_index], old_reads, stream_data.size() - at_index - 1);
+  endtask
+
+  // hresetn falls lead_ns before a rising clk edge while the unit is enabled and idle. The register
+  // reset reaches the core through a synchronizer, so s_seed_tready must hold for that edge and the
+  // next, and then fall within five clk cycles.
+  task automatic config_reset_edge(input real lead_ns, gsu_cfg c);
+    gsu_batch b;
+    int fell;
+    int reads;
+    int early;
+    int n;
+    n = 0;
+    while (s_seed_tready !== 1'b1) begin
+      @(posedge clk);
+      if (++n > 2000)
+        die($sformatf("hresetn %0.0f ps before clk: s_seed_tready low while the unit is enabled and idle", 1000.0 * lead_ns));
+    end
+    @(posedge clk);
+    #(period_ns - lead_ns);
+    hresetn = 0;
+    fell = 0;
+    for (int k = 1; k <= 5 && fell == 0; k++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (s_seed_tready !== 1'b1)
+        fell = k;
+    end
+    if (fell == 1 || fell == 2)
+      fail($sformatf("hresetn %0.0f ps before a rising clk edge: s_seed_tready fell at clk edge %0d after hresetn",
+                     1000.0 * lead_ns, fell));
+    else if (fell == 0)
+      fail($sformatf("hresetn %0.0f ps before a rising clk edge: s_seed_tready still high 5 clk cycles later", 1000.0 * lead_ns));
+    hclk_wait(2);
+    hresetn = 1;
+
+    // one seed, which must wait for ENABLE
+    reads = read_count;
+    b = new_batch($sformatf("after hresetn %0.0f ps before clk", 1000.0 * lead_ns));
+    seed_forbid = 1;
+    queue_seed(graph.ids[rng.below(graph.n)], 0, 1);
+    early = 0;
+    repeat (300) begin
+      @(posedge clk);
+      if (s_seed_tready === 1'b1)
+        early++;
+    end
+    seed_forbid = 0;
+    if (early > 0 || seed_q.size() == 0 || read_count != reads)
+      fail($sformatf("hresetn %0.0f ps before clk: s_seed_tready high in %0d cycles, seed taken %0d, %0d reads issued before ENABLE was set again",
+                     1000.0 * lead_ns, early, seed_q.size() == 0, read_count - reads));
+    program_bases();
+    set_config(c);
+    wait_batch(b, 20000);
+    close_batch(b);
+    if (fell > 0)
+      $display("reset_edges: hresetn %0.0f ps before a rising clk edge, s_seed_tready fell at clk edge %0d after it", 1000.0 * lead_ns, fell);
+  endtask
+
+  // core resets over one to four clk edges and hresetn over one hclk edge, as in config_cdc
+  task automatic short_reset_sweep(input real lead_ns);
+    int first;
+    int last;
+    hclk_lead(lead_ns);
+    clk_wait(20);
+    first = edge_stray.sum();
+    for (int kind = 0; kind < 5; kind++)
+      for (int trial = 0; trial < 8; trial++) begin
+        clk_wait(rng.below(12));
+        if (kind < 4) begin
+          rst_assert_req = 1;
+          clk_wait(kind + 1);
+          rst_release_req = 1;
+          clk_wait(2);
+          batches_done_exp = 0;
+          clk_wait(150);
+        end else begin
+          fabric_pulse(0.1 * real'(1 + rng.below(23)), 0.05 * real'(1 + rng.below(20)));
+          hclk_wait(20);
+          program_bases();
+          set_config(cur_cfg);
+          clk_wait(60);
+        end
+      end
+    last = edge_stray.sum();
+    $display("reset_edges: short resets with hclk %0.0f ps after clk, %0d changes off their clock's edges", 1000.0 * lead_ns, last - first);
+  endtask
+
+  // outputs of both crossings against the edges of the clock that reads them, through resets that
+  // fall just before an edge of the other clock
+  task automatic t_reset_edges();
+    real status_leads[7];
+    real config_leads[10];
+    gsu_cfg c;
+    status_leads = '{0.010, 0.020, 0.030, 0.050, 0.080, 0.120, 0.200};
+    config_leads = '{0.010, 0.020, 0.030, 0.050, 0.100, 0.150, 0.200, 0.400, 0.700, 1.000};
+    if (!cdc_probe_on) begin
+      fail("reset_edges: the crossing probes are not in the build (file list tb/gsu_tb_cdc.f)");
+      return;
+    end
+    edge_watch = 1;
+    graph = random_graph(200, 0, 12, rng.word());
+    mem_graph = graph;
+    c = make_cfg(1, 0, 8, 8, rng.word());
+    set_config(c);
+
+    foreach (status_leads[i])
+      status_reset_edge(status_leads[i]);
+
+    // configuration side at two hclk phases
+    hclk_lead(0.2);
+    foreach (config_leads[i])
+      config_reset_edge(config_leads[i], c);
+    hclk_lead(0.9);
+    foreach (config_leads[i])
+      config_reset_edge(config_leads[i], c);
+
+    short_reset_sweep(0.02);
+    short_reset_sweep(0.65);
+    wait_ready("reset_edges");
+    run_batch("after the reset sweeps", pick_seeds(graph, 10, 0), 0);
+
+    edge_watch = 0;
+    foreach (edge_name[k]) begin
+      $display("reset_edges: %s changed %0d times, %0d of them off the rising %s edges", edge_name[k], edge_changes[k], edge_stray[k], edge_clock[k]);
+      if (edge_changes[k] == 0)
+        fail($sformatf("reset_edges: %s never changed", edge_name[k]));
+    end
+  endtask
+
   // every repair run in one, for the sign-off bench
   task automatic t_repairs();
     t_page_cross();
@@ -2218,6 +2501,7 @@ module gsu_tb;
       "stray_beat": t_stray_beat();
       "repairs": t_repairs();
       "config_cdc": t_config_cdc();
+      "reset_edges": t_reset_edges();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

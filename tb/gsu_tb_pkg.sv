@@ -57,6 +57,15 @@ package gsu_tb_pkg;
   int cdc_early;
   real cdc_min_gap = 1.0e9;
 
+  // edge timing of the crossings' outputs, also from the probe
+  localparam int EDGE_PROBES = 7;
+  bit edge_watch;
+  string edge_name[EDGE_PROBES];
+  string edge_clock[EDGE_PROBES];
+  int edge_changes[EDGE_PROBES];
+  int edge_stray[EDGE_PROBES];
+  realtime core_reset_at;
+
   // hash and draw
   function automatic u32 rotr(u32 x, int n);
     return (x >> n) | (x << (32 - n));
