@@ -276,6 +276,9 @@ module gsu_tb;
   bit rst_assert_req;
   bit rst_release_req;
   bit port_reset;
+  bit status_stream;
+  u32 stream_data[$];
+  realtime stream_at[$];
 
   initial begin
     cycle = 0;
@@ -1896,6 +1899,10 @@ module gsu_tb;
     bit [11:0] regs[3];
     bit [31:0] exp_value[3];
     bit [31:0] d;
+    real leads[2];
+    realtime hclk_at;
+    realtime reached_at;
+    int at_index;
     g = new;
     target = home_hash(rng.word());
     while (g.gen_id.size() < 41) begin
@@ -1949,6 +1956,52 @@ module gsu_tb;
     ahb_expect(A_LAST_ERRORS, exp_value[1], 32'hFFFF_FFFF, "LAST_ERRORS after hresetn");
     ahb_expect(A_LAST_OVERFLOW, exp_value[2], 32'hFFFF_FFFF, "LAST_OVERFLOW after hresetn");
     program_bases();
+
+    // Core resets 1.0 and 0.6 ns before a rising hclk edge (E1), clear of its setup window. The STATUS
+    // reads registered at E1 and E2 must keep the old value and the one at E3 must return 0.
+    leads = '{1.0, 0.6};
+    foreach (leads[i]) begin
+      hclk_lead(leads[i]);
+      stream_data.delete();
+      stream_at.delete();
+      status_stream = 1;
+      fork
+        status_reads();
+        begin
+          @(negedge rst_n);
+          @(posedge clk);
+          reached_at = $realtime;
+        end
+        begin
+          hclk_wait(4);
+          core_reset_before_hclk(leads[i], 4, hclk_at);
+          hclk_wait(4);
+          status_stream = 0;
+        end
+      join
+      batches_done_exp = 0;
+      if (reached_at < hclk_at - leads[i] - 0.0005 || reached_at > hclk_at - leads[i] + 0.0005)
+        fail($sformatf("status reset: core reset reached the core at %0.3f ns, not %0.0f ps before the hclk edge at %0.3f ns",
+                       reached_at, 1000.0 * leads[i], hclk_at));
+      at_index = -1;
+      foreach (stream_at[k])
+        if (stream_at[k] > hclk_at - 0.0005 && stream_at[k] < hclk_at + 0.0005)
+          at_index = k;
+      if (at_index < 0 || at_index + 2 >= stream_data.size()) begin
+        fail($sformatf("status reset: no STATUS reads registered from the hclk edge at %0.3f ns on", hclk_at));
+        continue;
+      end
+      for (int k = 0; k < 3; k++) begin
+        d = k < 2 ? exp_value[0] : 32'h0;
+        if (stream_data[at_index + k] != d)
+          fail($sformatf("status reset: STATUS read registered at hclk edge E%0d (%0.3f ns) after a core reset %0.0f ps before E1 returned %08h, expected %08h",
+                         k + 1, stream_at[at_index + k], 1000.0 * leads[i], stream_data[at_index + k], d));
+      end
+      $display("status reset: core reset %0.0f ps before the hclk edge at %0.3f ns, STATUS read there and at the next two edges %08h %08h %08h",
+               1000.0 * leads[i], hclk_at, stream_data[at_index], stream_data[at_index + 1], stream_data[at_index + 2]);
+      wait_ready("status reset");
+      exp_value[0] = 32'h0000_0001;
+    end
   endtask
 
   // row pointers across a multiple of 2^40
@@ -2221,10 +2274,6 @@ module gsu_tb;
     clk_wait(edges);
     rst_release_req = 1;
   endtask
-
-  bit status_stream;
-  u32 stream_data[$];
-  realtime stream_at[$];
 
   // STATUS in every hclk cycle while status_stream is set, each value with the edge that registered it
   task automatic status_reads();
