@@ -32,6 +32,49 @@ proc read_mode {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# Both SDCs hold scan_en constant, which leaves its own tree out of the limit checks, so the limits
+# are counted with it free.
+proc limit_counts {mode} {
+  unset_case_analysis [get_ports scan_en]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  return $counts
+}
+
+# The scan enable tree drives about 64 loads a buffer. A net with hundreds of loads across the spine
+# is beyond one buffer's slew and the repair leaves it, so its loads are dealt by x to buffers of
+# their own.
+set scan_enable_loads 128
+proc split_scan_enable {} {
+  global scan_enable_loads
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    set loads {}
+    set enables 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        incr enables
+      }
+    }
+    if {!$enables || [llength $loads] <= $scan_enable_loads} continue
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $scan_enable_loads - 1) / $scan_enable_loads}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 1}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
+        -buffer_name scan_enable_split -net_name scan_enable_split_net
+    }
+    puts "scan enable: [$net getName] with [llength $loads] loads split in $groups"
+    incr split
+  }
+  return $split
+}
+
 proc report_mode {mode label} {
   read_mode $mode
   read_parasitics
@@ -39,8 +82,7 @@ proc report_mode {mode label} {
     set setup [expr {$mode eq "func" ? [format "setup %.1f ps, " [worst_slack -max -corner $corner]] : ""}]
     puts [format "%s %s %s: %shold %.1f ps" $label $mode $corner $setup [worst_slack -min -corner $corner]]
   }
-  puts [format "%s %s limits: %d slew, %d capacitance, %d fanout" $label $mode \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts [format "%s %s limits: %d slew, %d capacitance, %d fanout" $label $mode {*}[limit_counts $mode]]
 }
 
 # release 1.0 closed hold at FF with 6.1 ps to spare, so the repair aims a little beyond it
@@ -114,7 +156,7 @@ proc needs_repair {} {
         set missed 1
       }
     }
-    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
+    if {[tcl::mathop::+ {*}[limit_counts $mode]]} {
       set missed 1
     }
   }
@@ -155,6 +197,7 @@ for {set round 1} {$round <= $rounds && [needs_repair]} {incr round} {
   global_route -start_incremental
 
   # limits first, with scan_en free so that its tree is repaired too
+  split_scan_enable
   read_mode func
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
