@@ -390,3 +390,25 @@ not edited by hand. It holds the figures of the last full run of each level.
      - 0
      - not read
      - clean-signoff-5.rst
+   * - top-5 sign-off
+     - gsu_top
+     - 477ecda
+     - GDS (layout of 2097e24), sign-off failed on electrical (SE slew), 13 checks not reported in the session; own checks pass
+     - +0.082 (sign-off)
+     - 0
+     - +0.022 / +0.010 (sign-off)
+     - not read
+     - 0
+     - not read
+     - top-signoff-3.rst
+   * - top-5 ECO trial
+     - gsu_top
+     - 86e3ae5
+     - the new ECO stage on top-5's routed database, in a separate folder; sign-off electrical timing read
+     - +0.025
+     - 0
+     - +0.032 / +0.010
+     - not read
+     - 0
+     - not read
+     - top-signoff-3.rst
