@@ -404,7 +404,7 @@ not edited by hand. It holds the figures of the last full run of each level.
    * - top-5 ECO trial
      - gsu_top
      - 86e3ae5
-     - the new ECO stage on top-5's routed database, in a separate folder; sign-off electrical timing read
+     - the new ECO stage on top-5's routed database, in a separate folder; the sign-off's electrical check alone passes
      - +0.025
      - 0
      - +0.032 / +0.010

@@ -106,9 +106,14 @@ separate folder, gave:
      - 0
      - 0
 
-The net was split into three. The sign-off command's electrical check on the trial
-(``--only electrical`` in a clone whose build folder held the trial) had written its timing reports for
-func at SS and TT, with a worst slew of 0.258 ns at SS, when this record was written; it had not
-given its result.
+The net was split into three. The sign-off command's electrical check on the trial (``signoff run --only electrical`` in a clone
+of 86e3ae5 whose build folder held the trial, 4,743 s) passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 4743 s
+           note: neither Liberty nor the SDC limits fanout
+
+Its worst slew is 0.258 ns at SS in both modes (``rebuffer4142/A``), against 0.32.
 The trial's layout is not the one signed off here, and the new stage needs a full layout and sign-off
 of its own.
