@@ -363,11 +363,6 @@ timing after extraction unless the record says they come from the sign-off comma
      - not read
      - clean-signoff-4.rst
 
-Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
-sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
-
-runs/signoff.csv is written by the sign-off command itself (``signoff run CONFIG --record``) and is
-not edited by hand. It holds the figures of the last full run of each level.
    * - clean-5 sign-off
      - gsu_slice
      - fb4e63d
@@ -412,3 +407,9 @@ not edited by hand. It holds the figures of the last full run of each level.
      - 0
      - not read
      - top-signoff-3.rst
+
+Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
+sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
+
+runs/signoff.csv is written by the sign-off command itself (``signoff run CONFIG --record``) and is
+not edited by hand. It holds the figures of the last full run of each level.
