@@ -388,7 +388,7 @@ timing after extraction unless the record says they come from the sign-off comma
    * - top-5 sign-off
      - gsu_top
      - 477ecda
-     - GDS (layout of 2097e24), sign-off failed on electrical (SE slew), 13 checks not reported in the session; own checks pass
+     - GDS (layout of 2097e24), sign-off failed on electrical (SE slew), 12 checks not reported when it was stopped; own checks pass
      - +0.082 (sign-off)
      - 0
      - +0.022 / +0.010 (sign-off)

@@ -28,8 +28,10 @@ When this record was written the run had reported these checks, with their time 
    FAIL  electrical   7 of 13 items passed, 8695 s
 
 Crossings, power, drop, macros, routing, clocks, sdc, constrained, exceptions, goals, levels and
-record had not reported; the command was auditing the constraints of the shift mode at SS, one
-port at a time. A failed check makes the verdict SIGNOFF FAIL whatever the rest gives, so the top is
+record had not reported. The command audited the constraints one port at a time, the shift mode at
+SS for about 3,000 s and then the func mode at SS. The run was stopped at about 16,700 s, during that
+audit, to free the machine for the CI run of the final commit, because the checks still to come could
+not end within the session. A failed check makes the verdict SIGNOFF FAIL whatever the rest gives, so the top is
 not signed off by this run.
 
 From its timing folder (the setup and hold reports of each mode and corner): setup +82.2 ps at SS,
