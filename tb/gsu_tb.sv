@@ -2002,6 +2002,117 @@ module gsu_tb;
       wait_ready("status reset");
       exp_value[0] = 32'h0000_0001;
     end
+
+    batch_under_fabric_reset();
+  endtask
+
+  // A batch closes while hresetn is held, and every read from the first hclk cycle after the release
+  // must show it. The batch overflows the probe path of its one home hash, so its LAST values differ
+  // from those of the batch before it. The first read of each trial goes to another register.
+  task automatic batch_under_fabric_reset();
+    gsu_graph g;
+    bit taken[u32];
+    bit [10:0] target;
+    bit [11:0] first_reg[3];
+    g = new;
+    target = home_hash(rng.word());
+    while (g.gen_id.size() < 64) begin
+      u32 id;
+      id = rng.word();
+      if (home_hash(id) == target && !taken.exists(id)) begin
+        taken[id] = 1;
+        void'(g.add_node(id));
+      end
+    end
+    g.random_edges(rng, 0, 63, 16, 24, 0, 63);
+    g.build();
+    graph = g;
+    mem_graph = g;
+    rowptr_base = ROWPTR_BASE;
+    first_reg = '{A_STATUS, A_LAST_ERRORS, A_LAST_OVERFLOW};
+
+    for (int trial = 0; trial < 3; trial++) begin
+      gsu_batch b;
+      bit [11:0] addr[$];
+      bit [31:0] data[$];
+      bit [31:0] exp_status;
+      bit [31:0] exp_errors;
+      bit [31:0] exp_overflow;
+      bit [31:0] exp;
+      bit [31:0] d;
+      int seeds;
+      int hold;
+      int n;
+      string reads;
+
+      // one batch closes without overflow
+      program_bases();
+      set_config(make_cfg(1, 0, 2, 2, rng.word()));
+      run_batch($sformatf("before fabric reset %0d", trial + 1), pick_seeds(g, 2, 1), 0);
+
+      // the next one is open when hresetn falls and closes while it is held
+      seeds = rng.range(1, 5);
+      hold = rng.range(300, 800);
+      set_config(make_cfg(1, 1, 16, 16, rng.word()));
+      b = new_batch($sformatf("closed under fabric reset %0d", trial + 1));
+      queue_seeds(pick_seeds(g, seeds, 1), 0, 1);
+      while (b.seeds.size() < seeds)
+        @(posedge clk);
+      n = 0;
+      do begin
+        ahb_read(A_STATUS, d);
+        if (++n > 40)
+          die($sformatf("status reset: STATUS %08h does not show batch %0d open", d, b.num));
+      end while (!d[1]);
+      if (b.edge_done || b.feat_done)
+        die($sformatf("status reset: batch %0d ended before hresetn fell", b.num));
+      hresetn = 0;
+      wait_batch(b, 100000);
+      clk_wait(hold);
+
+      // released just after a rising hclk edge, with a read in every hclk cycle from the first
+      addr.push_back(first_reg[trial]);
+      for (int k = 0; k < 12; k++)
+        addr.push_back(A_STATUS);
+      addr.push_back(A_LAST_ERRORS);
+      addr.push_back(A_LAST_OVERFLOW);
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1;
+      @(negedge hclk);
+      ahb_hsel = 1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 0;
+      ahb_hsize = 3'd2;
+      foreach (addr[k]) begin
+        ahb_haddr = addr[k];
+        @(negedge hclk);
+        data.push_back(ahb_hrdata);
+      end
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+
+      close_batch(b);
+      if (b.dropped_inserts == 0)
+        fail($sformatf("status reset: batch %0d dropped no insert, so its LAST values match the batch before", b.num));
+      exp_status = {16'(batches_done_exp), 16'h0001};
+      exp_errors = {31'b0, b.dropped_inserts > 0};
+      exp_overflow = 32'(b.dropped_inserts > 65535 ? 65535 : b.dropped_inserts);
+      reads = "";
+      foreach (addr[k]) begin
+        case (addr[k])
+          A_STATUS: exp = exp_status;
+          A_LAST_ERRORS: exp = exp_errors;
+          default: exp = exp_overflow;
+        endcase
+        if (data[k] != exp)
+          fail($sformatf("status reset: read %0d after hresetn (register %03h) returned %08h, expected %08h",
+                         k + 1, addr[k], data[k], exp));
+        reads = {reads, $sformatf(" %03h=%08h", addr[k], data[k])};
+      end
+      $display("status reset: batch %0d of %0d seeds closed under hresetn, released %0d clk cycles later, reads from the first hclk cycle%s",
+               b.num, seeds, hold, reads);
+    end
   endtask
 
   // row pointers across a multiple of 2^40
