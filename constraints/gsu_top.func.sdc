@@ -90,7 +90,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# hresetn also enters the clk domain through a reset synchronizer in each bus crossing.
+# hresetn also enters the clk domain through a reset synchronizer in the configuration crossing.
 # This bound counts from the hclk edge, so the port's path gets one clk period beyond its input delay.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 

@@ -252,23 +252,27 @@ consensus term, which keeps such an arc.
 The register file crosses to ``clk`` by a continuous toggle handshake. The ``hclk`` side copies the
 writable registers into holding registers and toggles a request whenever the previous copy has been
 acknowledged. The ``clk`` side takes the holding registers two synchronizer stages after the request
-changes and toggles the acknowledge. The status returns to ``hclk`` the same way. In each crossing, a
-reset of the reading side clears the toggles and synchronizers of both sides, its own at its edges and
-the writing side's at once through a reset synchronizer, which holds them until two edges after that
-reset ends. No toggle from before the reset is then taken as a transfer or an acknowledge, and every
-copy is of holding registers that have stood for the synchronizer delay. That clear can stop the
-holding registers' clock gate at once, but only while no copy is due, and registers cut short are
-loaded again in full before the next request. A reset of the writing side leaves the handshake running.
-The reading side learns of it through a reset synchronizer and a two-flop synchronizer after it, so the
-copy's validity changes only at the reading side's edges, and the copy counts again from the second
-transfer after that reset, because the first may carry holding registers loaded before it. After
-``hresetn`` falls, ENABLE leaves the core at the second ``clk`` edge, or the third if the reset arrives
-within a setup time of the first, and ``s_seed_tready`` falls one edge later. The core sees the
-registers' reset values two transfers later. A core reset keeps the configuration copy, which the core
-uses again after one transfer. A register reset keeps the status copy. After a core reset reaches the
-crossing, reads of STATUS and the LAST registers registered at the next two ``hclk`` edges return the
-copy from before it. From the third edge on (the fourth, if the reset arrives within a setup time of
-the first) they return 0 until two transfers later.
+changes and toggles the acknowledge. The status returns to ``hclk`` the same way. Only the core reset clears the two handshakes. It
+clears the reading side's toggles and synchronizers at that side's edges, directly in the configuration
+crossing, and in the status crossing once it has passed a reset synchronizer and a two-flop
+synchronizer into ``hclk``. The writing side's are cleared at once through a reset synchronizer, which
+holds them until two edges after the clear ends. No toggle from before the clear is then taken as a
+transfer or an acknowledge, and every copy is of holding registers that have stood for the
+synchronizer delay. That clear can stop the holding registers' clock gate at once, but only while no
+copy is due, and registers cut short are loaded again in full before the next request. A register
+reset leaves both handshakes running. The core learns of it through a reset synchronizer and a
+two-flop synchronizer, so the configuration copy's validity changes only at ``clk`` edges, and the copy
+counts again from the second transfer after that reset, because the first may carry holding registers
+loaded before it. The status copy's validity likewise changes only at ``hclk`` edges, and after a core
+reset it counts again from the second transfer. After ``hresetn`` falls, ENABLE leaves the core at the
+second ``clk`` edge, or the third if the reset arrives within a setup time of the first, and
+``s_seed_tready`` falls one edge later. The core sees the registers' reset values two transfers later.
+A core reset keeps the configuration copy, which the core uses again after one transfer. The status
+copy stays current through a register reset, so a read in the first ``hclk`` cycle after ``hresetn``
+returns the core's state. After a core reset reaches the crossing, reads of STATUS and the LAST
+registers registered at the next two ``hclk`` edges return the copy from before it. From the third edge
+on (the fourth, if the reset arrives within a setup time of the first) they return 0 until two
+transfers later.
 
 Scan
 ----

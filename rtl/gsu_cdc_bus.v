@@ -1,5 +1,6 @@
 module gsu_cdc_bus #(
-  parameter WIDTH = 32
+  parameter WIDTH = 32,
+  parameter SOURCE_CLEARS = 0
 ) (
   input  wire             scan_en,
   input  wire             src_clk,
@@ -18,7 +19,8 @@ module gsu_cdc_bus #(
   wire             snapshot;
   wire             hold_clk;
   wire             copy_clk;
-  wire             dst_alive_src;
+  wire             link_rst_n;
+  wire             link_alive_src;
   reg              request;
   reg              snapped;
   reg              ack_stage1;
@@ -34,17 +36,23 @@ module gsu_cdc_bus #(
   reg              valid_copy;
   reg              current_copy;
 
-  // A reset of the destination (the reading side) clears the toggles and synchronizers of both
-  // sides: its own at its edges, the source's at once through a reset synchronizer that holds them
-  // until two source edges after that reset ends. A reset of the source (the writing side) leaves
-  // the handshake running, so nothing in the destination changes at once: the destination learns of
-  // it through a reset synchronizer, which catches any pulse, and a two-flop synchronizer after it.
-  gsu_reset_sync u_dst_reset_sync (
+  // The handshake is cleared by a reset of one side only. By default that is the destination (the
+  // reading side). With SOURCE_CLEARS it is the source, as the destination sees it after the two
+  // synchronizers below, and a reset of the destination then leaves the handshake and the copy
+  // running. The link reset clears the destination's toggles and synchronizers at its edges and the
+  // source's at once through a reset synchronizer, which holds them until two source edges after
+  // the link reset ends.
+  assign link_rst_n = SOURCE_CLEARS ? src_alive_ok : dst_rst_n;
+
+  gsu_reset_sync u_link_reset_sync (
     .clk       (src_clk),
-    .rst_n_in  (dst_rst_n),
-    .rst_n_out (dst_alive_src)
+    .rst_n_in  (link_rst_n),
+    .rst_n_out (link_alive_src)
   );
 
+  // A reset of the source leaves its own toggles running, so nothing in the destination changes
+  // at once. The destination learns of it through a reset synchronizer, which catches any pulse,
+  // and a two-flop synchronizer after it.
   gsu_reset_sync u_src_reset_sync (
     .clk       (dst_clk),
     .rst_n_in  (src_rst_n),
@@ -58,8 +66,8 @@ module gsu_cdc_bus #(
   );
 
   // source side: snapshot, then toggle request one cycle later
-  always @(posedge src_clk or negedge dst_alive_src) begin
-    if (!dst_alive_src) begin
+  always @(posedge src_clk or negedge link_alive_src) begin
+    if (!link_alive_src) begin
       ack_stage1 <= 1'b0;
       ack_sync <= 1'b0;
     end else begin
@@ -69,12 +77,12 @@ module gsu_cdc_bus #(
   end
 
   // The holding registers load only while no copy is due. The enable can fall at once when the
-  // destination's reset clears this side; holding registers cut short then are loaded again in
+  // link reset clears this side; holding registers cut short then are loaded again in
   // full before the next request toggle, since the clear leaves snapped at 0.
-  assign snapshot = dst_alive_src && !snapped && (ack_sync == request);
+  assign snapshot = link_alive_src && !snapped && (ack_sync == request);
 
-  always @(posedge src_clk or negedge dst_alive_src) begin
-    if (!dst_alive_src) begin
+  always @(posedge src_clk or negedge link_alive_src) begin
+    if (!link_alive_src) begin
       request <= 1'b0;
       snapped <= 1'b0;
     end else if (snapped) begin
@@ -100,7 +108,7 @@ module gsu_cdc_bus #(
   // destination side: copy when the request level differs from ack. Every flop here changes only
   // at a destination edge, so the copy's clock gate and the outputs do too.
   always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (!link_rst_n) begin
       request_stage1 <= 1'b0;
       request_sync <= 1'b0;
     end else begin
@@ -112,7 +120,7 @@ module gsu_cdc_bus #(
   assign capture = (request_sync != ack);
 
   always @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (!link_rst_n) begin
       ack <= 1'b0;
     end else if (capture) begin
       ack <= request_sync;

@@ -217,8 +217,9 @@ module gsu_regs (
   assign reg_feat_base = config_copy[71:32];
   assign reg_batch_seed = config_copy[31:0];
 
-  // status toward hclk
-  gsu_cdc_bus #(.WIDTH(37)) u_status_cdc (
+  // Status toward hclk. Only the core reset clears this handshake, so the copy stays current
+  // through a register reset.
+  gsu_cdc_bus #(.WIDTH(37), .SOURCE_CLEARS(1)) u_status_cdc (
     .scan_en     (scan_en),
     .src_clk     (clk),
     .src_rst_n   (rst_n),

@@ -83,13 +83,19 @@ reason = "held while the request toggle is in flight and taken two synchronizer 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_regs.u_config_cdc.u_src_reset_sync.stage1", "u_regs.u_config_cdc.u_src_reset_sync.stage2", "u_regs.u_status_cdc.u_dst_reset_sync.stage1", "u_regs.u_status_cdc.u_dst_reset_sync.stage2"]
-reason = "the register reset, asserted at once and released through a reset synchronizer in clk: it clears the clk side of the status handshake, and the configuration copy is marked stale through a two-flop synchronizer after it"
+to = ["u_regs.u_config_cdc.u_src_reset_sync.stage1", "u_regs.u_config_cdc.u_src_reset_sync.stage2"]
+reason = "the register reset, asserted at once and released through a reset synchronizer in clk: the configuration copy is marked stale through a two-flop synchronizer after it"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n[8]"]
 reason = "the core reset, asserted at once and released through a reset synchronizer in hclk: it clears the hclk side of the configuration handshake, and the status copy is marked stale through a two-flop synchronizer after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.u_status_cdc.u_src_alive_sync.stage2"]
+to = ["u_regs.u_status_cdc.u_link_reset_sync.stage1", "u_regs.u_status_cdc.u_link_reset_sync.stage2"]
+reason = "the core reset as hclk sees it after the status crossing's synchronizers, asserted at once and released through a reset synchronizer in clk: it clears the clk side of the status handshake"
 
 [[crossing]]
 scheme = "reset"
