@@ -22,7 +22,7 @@ NAME_CLASSES = [
     ("input", "port buffers"),
     ("output", "port buffers"),
 ]
-LEFT_OUT = ["fillers", "tap cells", "end caps", "bumps", "hard blocks"]
+LEFT_OUT = ["fillers", "decaps", "tap cells", "end caps", "bumps", "hard blocks"]
 ENDPOINTS = ["SI", "D", "other"]
 ENDPOINT_NAMES = {"SI": "SI pins", "D": "D pins", "other": "other logic, ports or blocks"}
 
@@ -87,6 +87,8 @@ def read_liberty(paths):
 def left_out(master, block):
     if master.startswith("FILLER"):
         return "fillers"
+    if master.startswith("DECAP"):
+        return "decaps"
     if master.startswith("TAP"):
         return "tap cells"
     if master.startswith("PHY"):
