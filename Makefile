@@ -17,7 +17,7 @@ include flow/ir_map.mk
 BENCH_RUNS := basic two_hop sustained feature_burst peak reset_core reset_pulse reset_fabric backpressure errors review \
 	page_cross fabric_pulse status_reset wide_degree stray_beat repairs
 # runs of the bench with the crossing probes, which the sign-off bench cannot hold
-BENCH_PROBE_RUNS := config_cdc reset_edges
+BENCH_PROBE_RUNS := config_cdc reset_edges write_lag
 UNIT_BENCHES := gsu_remap gsu_xbar gsu_slice gsu_roundtrip
 
 .PHONY: help lint bench bench-probe unit ci signoff signoff-slice signoff-top early clean

@@ -2612,6 +2612,158 @@ module gsu_tb;
     end
   endtask
 
+  // n falling hclk edges after the one that follows a load of the configuration crossing's holding
+  // registers
+  task automatic after_hold_load(input int n);
+    int loads;
+    loads = hold_loads;
+    wait (hold_loads != loads);
+    hclk_wait(n + 1);
+  endtask
+
+  // CTRL = 1 with its address phase from now to the next rising hclk edge. The lag counts the clk
+  // edges after the hclk edge that ends the data phase, up to the first edge at which the core's
+  // flops sample the new ENABLE, one edge after it leaves the crossing.
+  task automatic enable_write(output int lag);
+    realtime written_at;
+    int rises;
+    if (core_enable)
+      fail("write_lag: ENABLE already set in the core before the write");
+    rises = enable_rises;
+    ahb_hsel = 1;
+    ahb_haddr = A_CTRL;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hwdata = 32'h1;
+    @(posedge hclk);
+    written_at = $realtime;
+    lag = 0;
+    do begin
+      @(posedge clk);
+      lag++;
+      if (lag > 400)
+        die($sformatf("write_lag: ENABLE written at %0.3f ns not in the core after %0d clk cycles", written_at, lag));
+    end while (enable_rises == rises || enable_rise_at >= $realtime);
+  endtask
+
+  task automatic disable_settle();
+    ahb_write(A_CTRL, 32'h0);
+    hclk_wait(40);
+    if (core_enable)
+      die("write_lag: ENABLE still set in the core 40 hclk cycles after CTRL = 0");
+  endtask
+
+  // Lag of a CTRL write into the core over 31 phases of clk against hclk and eight points of the
+  // handshake: in steady state, in the first and the second hclk cycle after hresetn is released at
+  // four points of the hclk cycle, and in the first hclk cycle after a core reset
+  task automatic t_write_lag();
+    localparam int PHASES = 31;
+    localparam int POINTS = 8;
+    localparam int RELEASES = 4;
+    localparam int SWEEPS = 2 * RELEASES + 2;
+    real release_ns[RELEASES];
+    string sweep_name[SWEEPS];
+    int bound[SWEEPS];
+    int lag_min[SWEEPS];
+    int lag_max[SWEEPS];
+    int writes[SWEEPS];
+    int over[SWEEPS];
+    string worst[SWEEPS];
+    int lag_bound;
+    int lag_bound_after_hreset;
+    gsu_cfg c;
+    if (!cdc_probe_on) begin
+      fail("write_lag: the crossing probe is not in the build (file list tb/gsu_tb_cdc.f)");
+      return;
+    end
+    lag_bound = 20;
+    lag_bound_after_hreset = 22;
+    void'($value$plusargs("lag_bound=%d", lag_bound));
+    void'($value$plusargs("lag_bound_after_hreset=%d", lag_bound_after_hreset));
+    release_ns = '{0.2, 0.8, 1.4, 2.0};
+
+    // sweep 0 is steady state, then hresetn in the first and the second cycle, then rst_n
+    sweep_name[0] = "steady state";
+    bound[0] = lag_bound;
+    for (int i = 0; i < RELEASES; i++) begin
+      sweep_name[1 + i] = $sformatf("first hclk cycle after hresetn released %0.1f ns after an hclk edge", release_ns[i]);
+      bound[1 + i] = lag_bound_after_hreset;
+      sweep_name[1 + RELEASES + i] = $sformatf("second hclk cycle after hresetn released %0.1f ns after an hclk edge", release_ns[i]);
+      bound[1 + RELEASES + i] = lag_bound;
+    end
+    sweep_name[SWEEPS - 1] = "first hclk cycle after rst_n released";
+    bound[SWEEPS - 1] = lag_bound;
+    foreach (lag_min[k]) begin
+      lag_min[k] = 1000;
+      lag_max[k] = 0;
+      writes[k] = 0;
+      over[k] = 0;
+    end
+
+    graph = random_graph(200, 0, 12, rng.word());
+    mem_graph = graph;
+    disable_settle();
+    for (int phase = 0; phase < PHASES; phase++) begin
+      real lead;
+      lead = period_ns * (real'(phase) + 0.5) / real'(PHASES);
+      hclk_lead(lead);
+      for (int sweep = 0; sweep < SWEEPS; sweep++)
+        for (int point = 0; point < POINTS; point++) begin
+          int lag;
+          after_hold_load(point);
+          if (sweep > 0 && sweep < SWEEPS - 1) begin
+            hresetn = 0;
+            @(posedge hclk);
+            #(release_ns[(sweep - 1) % RELEASES]);
+            hresetn = 1;
+            if (sweep > RELEASES) begin
+              @(posedge hclk);
+              @(negedge hclk);
+            end
+          end else if (sweep == SWEEPS - 1) begin
+            // odd points release rst_n in the other half of the hclk cycle
+            clk_wait(point % 2);
+            rst_assert_req = 1;
+            clk_wait(2);
+            rst_release_req = 1;
+            @(posedge rst_n);
+            batches_done_exp = 0;
+          end
+          enable_write(lag);
+          writes[sweep]++;
+          if (lag < lag_min[sweep])
+            lag_min[sweep] = lag;
+          if (lag > lag_max[sweep]) begin
+            lag_max[sweep] = lag;
+            worst[sweep] = $sformatf("%0.3f ns after clk, point %0d", lead, point);
+          end
+          if (lag > bound[sweep]) begin
+            if (over[sweep] < 3)
+              fail($sformatf("write_lag: CTRL write in the %s took %0d clk cycles, more than %0d (hclk %0.3f ns after clk, point %0d)",
+                             sweep_name[sweep], lag, bound[sweep], lead, point));
+            over[sweep]++;
+          end
+          disable_settle();
+        end
+    end
+
+    foreach (lag_min[k])
+      $display("write_lag: %s, %0d writes, %0d to %0d clk cycles, %0d over %0d, longest with hclk %s", sweep_name[k], writes[k],
+               lag_min[k], lag_max[k], over[k], bound[k], worst[k]);
+
+    c = make_cfg(1, 0, 16, 16, rng.word());
+    program_bases();
+    set_config(c);
+    wait_ready("write_lag");
+    run_batch("after the write sweeps", pick_seeds(graph, 10, 0), 0);
+  endtask
+
   // every repair run in one, for the sign-off bench
   task automatic t_repairs();
     t_page_cross();
@@ -2662,6 +2814,7 @@ module gsu_tb;
       "repairs": t_repairs();
       "config_cdc": t_config_cdc();
       "reset_edges": t_reset_edges();
+      "write_lag": t_write_lag();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -16,6 +16,15 @@ module gsu_tb_cdc;
   always @(posedge hold_clk) begin
     hold_at = $realtime;
     hold_seen = 1;
+    hold_loads++;
+  end
+
+  always @(tb.dut.u_regs.reg_enable) begin
+    core_enable = tb.dut.u_regs.reg_enable === 1'b1;
+    if (core_enable) begin
+      enable_rises++;
+      enable_rise_at = $realtime;
+    end
   end
 
   // the copy must come two synchronizer stages after the request, which changes no sooner than the load

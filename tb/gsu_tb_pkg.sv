@@ -56,6 +56,12 @@ package gsu_tb_pkg;
   int cdc_copies;
   int cdc_early;
   real cdc_min_gap = 1.0e9;
+  int hold_loads;
+
+  // ENABLE as the crossing hands it to the core
+  bit core_enable;
+  int enable_rises;
+  realtime enable_rise_at;
 
   // edge timing of the crossings' outputs, also from the probe
   localparam int EDGE_PROBES = 7;
