@@ -409,7 +409,8 @@ The registers are in the ``hclk`` domain and have zero wait states.
 
 Other offsets read 0 and ignore writes. Bits outside the listed fields read 0 and ignore writes. The
 registers cross to the core and back by handshakes. With ``hclk`` at 2.5 ns, a register write reaches
-the core within 20 ``clk`` cycles of its data phase, a register reset clears ENABLE in the core within 5
+the core within 20 ``clk`` cycles of its data phase, or 22 for a write whose address phase is in the
+first ``hclk`` cycle after ``hresetn`` is released. A register reset clears ENABLE in the core within 5
 ``clk`` cycles, and STATUS and the LAST registers show the core's state of at most 8 ``hclk`` cycles
 before.
 
