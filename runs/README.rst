@@ -407,6 +407,50 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - not read
      - top-signoff-3.rst
+   * - top-6 decap trial
+     - gsu_top
+     - 3a22b3f
+     - decaps and fillers on top-5's database in a separate folder; sign-off LVS and placement alone pass, DRC not finished
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - top-signoff-4.rst
+   * - top-6 sign-off
+     - gsu_top
+     - 3a22b3f
+     - GDS (decap fill), full sign-off, SIGNOFF FAIL on levels (no slice run on the rebuilt stream) and goals; 27 checks passed; own checks pass
+     - +0.040 (sign-off)
+     - 0
+     - +0.030 / +0.010 (sign-off)
+     - not read
+     - 0
+     - 15,174 (sign-off)
+     - top-signoff-4.rst
+   * - slice-4 sign-off
+     - gsu_slice
+     - ca130f4
+     - full sign-off of the rebuilt slice (layout of fb4e63d), SIGNOFF PASS
+     - +0.029 (sign-off)
+     - 0
+     - +0.027 / +0.009 (sign-off)
+     - not read
+     - 0
+     - 8,485 (sign-off)
+     - top-signoff-4.rst
+   * - top-6 second run
+     - gsu_top
+     - ca130f4
+     - full sign-off after slice-4's, not ended when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - top-signoff-4.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
