@@ -443,13 +443,13 @@ timing after extraction unless the record says they come from the sign-off comma
    * - top-6 second run
      - gsu_top
      - ca130f4
-     - full sign-off after slice-4's, not ended when recorded
+     - GDS (layout of 3a22b3f), full sign-off after slice-4's, SIGNOFF OPEN on the two goals (15,174 um2, 417.83 mW); own checks and hand-off pass
+     - +0.040 (sign-off)
+     - 0
+     - +0.030 / +0.010 (sign-off)
      - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - 0
+     - 15,174 (sign-off)
      - top-signoff-4.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and

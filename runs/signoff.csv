@@ -25,7 +25,7 @@ gsu_top,exceptions,17
 gsu_top,hold_slack_ns,0.010031
 gsu_top,max_delays_ns,13.75
 gsu_top,period_ns,1.25
-gsu_top,power_mw,43.2164
+gsu_top,power_mw,417.825
 gsu_top,setup_slack_ns,0.039963
 gsu_top,synth_cells,37673
 gsu_top,timed_endpoints,102447

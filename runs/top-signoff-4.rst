@@ -128,7 +128,8 @@ Own checks
 ----------
 
 Each was run by ``make own-NAME`` in the same build, the first eight beside the attempt that the
-out-of-memory handler ended, the flat drop again after the first run (seconds in brackets):
+out-of-memory handler ended, the flat drop and the drop maps again during and after the second run
+(seconds in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -148,15 +149,35 @@ out-of-memory handler ended, the flat drop again after the first run (seconds in
    * - floorplan and channels (5, 3)
      - slice chains of 1,513 flops at most; top channels 8.01 um
    * - flat drop at 1.25 times peak power (104)
-     - worst 2.10% (VSS; VDD 1.83%) against 3%, with the top's power from the first run and the
-       slice's from the run of fb4e63d; VDD drop and VSS rise at one cell 27.2 mV, not judged
+     - worst 2.10% (VSS; VDD 1.83%) against 3%, with the powers of the second run and the slice's run;
+       VDD drop and VSS rise at one cell 27.2 mV, not judged
    * - drop maps
-     - doc/top_ir.png from the first run's drop analysis
+     - doc/top_ir.png and doc/slice_ir.png from the second run and the slice's run
 
 The second run
 --------------
 
 The top's second run (``make signoff-top``, ``--record``, -j 12) started at 03:07 UTC on commit
-ca130f4, after the slice's run, with nothing beside it. Its inputs are those of the first run but for
-the slice's sign-off folder, the new probe task in tb/gsu_tb.sv, whose run the sign-off bench does
-not hold, and the pending row of the cell area goal. It had not ended when this record was written.
+ca130f4, after the slice's run, with nothing beside it but ``make flat-ir`` for two minutes once its
+power check had ended. Its inputs are those of the first run but for the slice's sign-off folder, the
+new probe task in tb/gsu_tb.sv, whose run the sign-off bench does not hold, and the pending row of the
+cell area goal. It ended after 6,783 s:
+
+.. code-block:: text
+
+   PASS  lock 0, size 61, structure 79, design 111, placement 180, equiv 223, crossings 226, bench 921,
+         rtl 978, coverage 1027, grid 1147, macros 1438, parasitics 1514, electrical 1516, slack 1534,
+         corners 1534, lvs 2089, gatesim 2099, power 2508, mutants 3215, ir 3569, routing 4510,
+         exceptions 5599, clocks 5601, constrained 5603, sdc 5611, drc 6773
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 5 items passed, 0 s
+           fail cell_area_um2: 15174 (at most 14000) [open: ...]
+           fail power_mw: 417.83 (at most 408) [open: ...]
+   SIGNOFF OPEN gsu_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The power check now counts each slice with the 46.83 mW of its own run, so the block takes 417.83 mW
+at the peak run (43.22 mW of top logic), against 411.01 mW on release 1.1's candidate. The drop check
+feeds the slices' current into the top's grid as well, and reads 1.31% (VDD) and 1.50% (VSS) against
+1.8%. Setup, hold, slew, cell area and the DRC sample equal those of the first run. The mutant check
+caught 93.3% of all mutants and 100% of control, with ``all 10`` and ``all 13`` surviving, the same
+two that tb/README.rst lists. The top is not signed off, because its two goals stay open.
