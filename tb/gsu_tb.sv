@@ -246,6 +246,9 @@ module gsu_tb;
   int trials_fired;
   bit seed_fire;
   bit seed_forbid;
+  gsu_batch ended_batch;
+  int clear_gaps;
+  longint clear_gap_min;
   longint rst_rise_cycle;
   longint first_seed_after_reset;
 
@@ -253,6 +256,7 @@ module gsu_tb;
   int feat_ready_pct;
   bit feat_hold;
   bit feat_wait_edge;
+  int edge_last_hold;
   bit edge_stall;
   bit [255:0] edge_held;
   bit edge_last_held;
@@ -304,6 +308,10 @@ module gsu_tb;
     feat_ready_pct = 100;
     feat_hold = 0;
     feat_wait_edge = 0;
+    edge_last_hold = 0;
+    ended_batch = null;
+    clear_gaps = 0;
+    clear_gap_min = -1;
     edge_stall = 0;
     feat_stall = 0;
     seed_fire = 0;
@@ -408,6 +416,7 @@ module gsu_tb;
                          rst_low_cycles, s_seed_tready, m_edge_tvalid, m_feat_tvalid, m0_axi_arvalid, m1_axi_arvalid));
       end
       rst_low_cycles++;
+      ended_batch = null;
       s_seed_tvalid = 0;
       timed_head = 0;
       s_seed_tlast = 0;
@@ -423,6 +432,8 @@ module gsu_tb;
         fail($sformatf("rready low out of reset (cycle %0d)", cycle));
 
       // seeds
+      if (s_seed_tready === 1'b1 && ended_batch != null)
+        check_clear_done();
       if (seed_fire) begin
         s_seed_tvalid = 0;
         s_seed_tlast = 0;
@@ -457,8 +468,10 @@ module gsu_tb;
           if (sb.first_cycle < 0)
             sb.first_cycle = cycle;
           sb.seeds.push_back(s_seed_tdata);
-          if (s_seed_tlast)
+          if (s_seed_tlast) begin
+            ended_batch = sb;
             sb = null;
+          end
         end
         if (timed_head) begin
           void'(timed_id.pop_front());
@@ -475,6 +488,10 @@ module gsu_tb;
       if (edge_stall && (m_edge_tvalid !== 1'b1 || m_edge_tdata !== edge_held || m_edge_tlast !== edge_last_held))
         fail($sformatf("m_edge changed while stalled (cycle %0d)", cycle));
       m_edge_tready = sink_rng.chance(edge_ready_pct);
+      if (edge_last_hold > 0 && m_edge_tvalid === 1'b1 && m_edge_tlast === 1'b1 && eb != null) begin
+        if (!eb.feat_done || cycle - eb.feat_end_cycle < longint'(edge_last_hold))
+          m_edge_tready = 0;
+      end
       if (m_edge_tvalid && m_edge_tready)
         take_edge_beat();
       edge_stall = m_edge_tvalid && !m_edge_tready;
@@ -499,6 +516,29 @@ module gsu_tb;
       feat_last_held = m_feat_tlast;
     end
   end
+
+  // After the seed with tlast, s_seed_tready stays low until the batch's edge tlast and feature end
+  // marker have both been taken and the tables have been cleared, which takes 128 cycles (interface
+  // specification, Batch end). Called in a cycle in which s_seed_tready is high after such a seed.
+  function automatic void check_clear_done();
+    longint later;
+    if (!ended_batch.edge_done || !ended_batch.feat_done) begin
+      fail($sformatf("s_seed_tready high in cycle %0d after batch %0d (%s) ended its seeds, before its %s taken",
+                     cycle, ended_batch.num, ended_batch.name,
+                     !ended_batch.edge_done && !ended_batch.feat_done ? "edge tlast and feature end marker were" :
+                     !ended_batch.edge_done ? "edge tlast was" : "feature end marker was"));
+      ended_batch = null;
+      return;
+    end
+    later = ended_batch.edge_end_cycle > ended_batch.feat_end_cycle ? ended_batch.edge_end_cycle : ended_batch.feat_end_cycle;
+    if (cycle - later < 128)
+      fail($sformatf("s_seed_tready high in cycle %0d, %0d cycles after the later end beat of batch %0d (%s), before the table clear",
+                     cycle, cycle - later, ended_batch.num, ended_batch.name));
+    if (clear_gap_min < 0 || cycle - later < clear_gap_min)
+      clear_gap_min = cycle - later;
+    clear_gaps++;
+    ended_batch = null;
+  endfunction
 
   // a column beat that holds a trial's marker neighbor releases the trial's seed a set time later
   function automatic void column_beat(logic valid, logic [11:0] id, logic [511:0] data);
@@ -669,6 +709,10 @@ module gsu_tb;
   task automatic finish_run();
     string x_list;
     clk_wait(20);
+    if (clear_gaps > 0)
+      $display("batch end: s_seed_tready rose after %0d batch ends, at least %0d cycles after the later end beat", clear_gaps, clear_gap_min);
+    else
+      $display("batch end: s_seed_tready did not rise after any batch end");
     x_list = "";
     for (int k = 0; k < 32; k++)
       if (x_seen[k] > 0) begin
@@ -1553,6 +1597,27 @@ module gsu_tb;
       write_buffer_burst(0, 0, 96, 10, fillers, stored);
     write_buffer_burst(2, 1, 96, 10, fillers, stored);
     stale_write_buffer(fillers, stored);
+
+    graph = random_graph(200, 0, 16, 32'hB0C4_0012);
+    mem_graph = graph;
+    edge_end_after_features(make_cfg(1, 0, 8, 8, rng.word()), "edge tlast 300 cycles after the end marker, features on");
+    edge_end_after_features(make_cfg(0, 1, 6, 4, rng.word()), "edge tlast 300 cycles after the end marker, features off");
+  endtask
+
+  // The receiver holds the edge stream's tlast beat until 300 cycles after it has taken the feature
+  // end marker, with ENABLE set, so s_seed_tready must stay low until the clear after the edge tlast.
+  task automatic edge_end_after_features(gsu_cfg c, string name);
+    gsu_batch b;
+    set_config(c);
+    edge_last_hold = 300;
+    b = new_batch(name);
+    queue_seeds(pick_seeds(graph, 12, 0), 0, 1);
+    wait_batch(b, 100000);
+    edge_last_hold = 0;
+    if (b.edge_end_cycle - b.feat_end_cycle < 300)
+      fail($sformatf("%s: edge tlast taken %0d cycles after the feature end marker, the receiver did not hold it",
+                     name, b.edge_end_cycle - b.feat_end_cycle));
+    close_batch(b);
   endtask
 
   task automatic t_errors();
