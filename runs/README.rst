@@ -451,6 +451,28 @@ timing after extraction unless the record says they come from the sign-off comma
      - 0
      - 15,174 (sign-off)
      - top-signoff-4.rst
+   * - slice-5 sign-off
+     - gsu_slice
+     - 74fafef
+     - layouts rebuilt from committed files in an empty build; full sign-off with the batch-end bench check, SIGNOFF PASS
+     - +0.029 (sign-off)
+     - 0
+     - +0.027 / +0.009 (sign-off)
+     - not read
+     - 0
+     - 8,485 (sign-off)
+     - top-signoff-5.rst
+   * - top-7 sign-off
+     - gsu_top
+     - 74fafef
+     - same build, full sign-off after slice-5's, SIGNOFF OPEN on the two goals (15,174 um2, 417.83 mW); own checks not run
+     - +0.040 (sign-off)
+     - 0
+     - +0.030 / +0.010 (sign-off)
+     - not read
+     - 0
+     - 15,174 (sign-off)
+     - top-signoff-5.rst
 
 Decisions taken from bench runs rather than layouts have their own records: num-contexts.rst and
 sustained-throughput.rst. The power estimate at the sustained run is in sustained-power.rst.
